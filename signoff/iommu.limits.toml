@@ -91,3 +91,8 @@ max = 6
 [[goal]]
 figure = "bench_max_rehash_turnaround_cycles"
 max = 6
+
+# Outline of revision A, fixed at RTL freeze: a 308 x 240 um bounding box at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 73920
