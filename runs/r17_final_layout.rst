@@ -89,3 +89,54 @@ ASAP7 has no LVS deck, so the GDS's wires were traced to the cells' pins
 without device extraction; one of 59,902 RTL compare points rests on 20,000
 random cycles rather than a proof; the SRAM timing views are typical only,
 so paths through them are estimates.
+
+2. Worst paths
+==============
+
+The worst setup paths of the core clock at the slow corner and the worst hold
+paths at the fast corner, in functional mode, are listed below as sign-off
+timed them in the run above (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of its folder, tabulated by
+``scripts/worst_paths.py``). The request handshake from ``req_page[0]``, the
+bank select bit of port 0, to ``req_ready[2]`` binds setup: it is a
+combinational port-to-port path, timed against the 340 ps budgets at both
+ends. Hold binds on the SRAM write-data inputs, whose view is typical only,
+so those slacks are estimates.
+
+========================================  =========================================  ==========
+Startpoint                                Endpoint                                   Slack (ps)
+========================================  =========================================  ==========
+req_page[0] (input port clocked by clk)   req_ready[2] (output port clocked by clk)        +3.8
+rsp_ready[2] (input port clocked by clk)  u_req_port_2.credit_base[3]$_SDFF_PP1_          +14.5
+rsp_ready[0] (input port clocked by clk)  u_req_port_0.credit_base[3]$_SDFF_PP1_          +15.0
+req_valid[0] (input port clocked by clk)  req_ready[1] (output port clocked by clk)       +16.4
+req_page[0] (input port clocked by clk)   req_ready[0] (output port clocked by clk)       +16.6
+
+Arrival of the worst setup path, from the port's reference register (ns)::
+
+                                 0.3400    0.6058 ^ input external delay
+        1    3.2492    0.0185    0.0061    0.6118 ^ req_page[0] (in)
+        6   10.3865    0.0164    0.0191    0.6309 ^ input263/Y (BUFx12f_ASAP7_75t_SL)
+        2    2.6942    0.0179    0.0296    0.6605 ^ _111109_/Y (AND3x4_ASAP7_75t_SL)
+        2    1.6541    0.0447    0.0225    0.6830 v _111113_/Y (AOI221x1_ASAP7_75t_SL)
+        2    3.9940    0.0242    0.0367    0.7197 v _132345_/Y (AO21x2_ASAP7_75t_SL)
+        1   10.4087    0.0208    0.0260    0.7457 v output582/Y (BUFx6f_ASAP7_75t_SL)
+                       0.0215    0.0022    0.7480 v req_ready[2] (out)
+
+=========================================  =========================================  ==========
+Startpoint                                 Endpoint                                   Slack (ps)
+=========================================  =========================================  ==========
+u_maintenance.mop_tag_word[120]$_DFF_P_    u_lookup_pipe_1.u_tag_way_6.u_macro              +6.3
+u_miss_handler.slot_valid[9]$_SDFFE_PP0P_  u_miss_handler.slot_valid[8]$_SDFFE_PP0P_        +7.0
+u_miss_handler.dr_ppage[19]$_DFFE_PP_      u_miss_handler.dr_ppage[39]$_DFFE_PP_            +7.0
+u_maintenance.mop_tag_word[47]$_DFF_P_     u_lookup_pipe_0.u_tag_way_5.u_macro              +7.0
+u_miss_handler.entry_port[4][0]$_DFFE_PP_  u_miss_handler.entry_port[5][0]$_DFFE_PP_        +7.7
+
+Arrival of the worst hold path (ns)::
+
+                       0.0174    0.0024    0.1587 ^ u_maintenance.mop_tag_word[120]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.7337    0.0166    0.0314    0.1901 v u_maintenance.mop_tag_word[120]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5825    0.0081    0.0063    0.1965 ^ _082941_/Y (NOR2x1_ASAP7_75t_L)
+        2    8.2539    0.0244    0.0158    0.2122 ^ max_cap41400/Y (BUFx2_ASAP7_75t_SL)
+        2   13.1504    0.0382    0.0216    0.2338 ^ hold52866/Y (BUFx2_ASAP7_75t_SL)
+                       0.0317    0.0062    0.2400 ^ u_lookup_pipe_1.u_tag_way_6.u_macro/wd_in[56] (fakeram_256x64)
