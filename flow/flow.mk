@@ -88,12 +88,17 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/.finish.inputs
 	$(call run_layout,$(FLOW_DIR)/fill.tcl,$(LOGS_DIR)/6_1_fill.log)
 	$(call run_layout,$(FLOW_DIR)/final.tcl,$(LOGS_DIR)/6_final.log)
-	$(PYTHON) $(FLOW_DIR)/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $@ $(BUILD_DIR)/6_final.def \
+	$(call merge_gds,$(BUILD_DIR),$(LOGS_DIR))
+
+# $(call merge_gds,FOLDER,LOGS): FOLDER/6_final.gds from FOLDER/6_final.def
+define merge_gds
+	$(PYTHON) $(FLOW_DIR)/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(1)/6_final.gds $(1)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	        $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/6_gds.log; exit 1; }
+	  > $(2)/6_gds.log 2>&1 || { tail -20 $(2)/6_gds.log; exit 1; }
+endef
 
 # Pictures from DEF in the open layout viewer, without a window: the routed
 # layout, and the placement density before fill

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set database [flow_env CHECK_DB]
 set utilization_target [flow_env UTILIZATION_TARGET 58.0]
+set revision [flow_env CHECK_REVISION a]
 read_db $database
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
 
@@ -21,18 +22,22 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 # ------------------------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------------------------
+# Revision B keeps revision A's frame and starts at the top of the strip.
 set die [$block getDieArea]
-set outline_ok [expr {abs([um [$die xMax]] - $die_width) < 0.01 && abs([um [$die yMax]] - $die_height) < 0.01}]
+set die_bottom [expr {$revision eq "b" ? $strip_top : 0.0}]
+set core_bottom [expr {$revision eq "b" ? [um [[$block getCoreArea] yMin]] : $core_margin}]
+set outline_ok [expr {abs([um [$die xMax]] - $die_width) < 0.01 && abs([um [$die yMax]] - $die_height) < 0.01
+                      && abs([um [$die yMin]] - $die_bottom) < 0.01 && $core_bottom - $die_bottom >= $core_margin - 0.01}]
 set rows_in_notch 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[um [$box xMax]] > $notch_x + 0.01 && [um [$box yMax]] > $notch_y + 0.01} { incr rows_in_notch }
 }
 result outline [expr {$outline_ok && $rows_in_notch == 0}] \
-  "die [um [$die xMax]] x [um [$die yMax]] um, $rows_in_notch rows in the notch"
+  "die x 0 to [um [$die xMax]] um, y [um [$die yMin]] to [um [$die yMax]] um, core from y $core_bottom um, $rows_in_notch rows in the notch"
 
 set m $core_margin
-set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $notch_width * $notch_height}]
+set core_area [expr {($die_width - 2 * $m) * ($die_height - $m - $core_bottom) - $notch_width * $notch_height}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -46,9 +51,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization <= $utilization_target}] \
-  [format "%.1f%% of the L-shaped core (%.0f um2), target %.1f%%" $utilization $core_area $utilization_target]
+set content [expr {$cell_area + $macro_area}]
+set utilization [expr {100.0 * $content / $core_area}]
+
+# The targets count the placed design, before the clock tree and the
+# repairs add about 2% of cells. Revision B has no placement of its own, so
+# revision A's placed content, read by this check on revision A's placed
+# database, is counted over revision B's core, and the routed share is
+# printed beside it.
+if {$revision eq "b"} {
+  set placed_content [flow_env PLACED_CONTENT_UM2]
+  set placed_utilization [expr {100.0 * $placed_content / $core_area}]
+  result utilization [expr {$placed_utilization <= $utilization_target}] \
+    [format "%.1f%% placed of the L-shaped core (%.0f um2 over %.0f um2), target %.1f%%, %.1f%% routed (%.0f um2)" \
+      $placed_utilization $placed_content $core_area $utilization_target $utilization $content]
+} else {
+  result utilization [expr {$utilization <= $utilization_target}] \
+    [format "%.1f%% of the L-shaped core (%.0f um2 over %.0f um2), target %.1f%%" \
+      $utilization $content $core_area $utilization_target]
+}
 
 # ------------------------------------------------------------------------------
 # Keep-outs and regions
@@ -68,7 +89,9 @@ foreach inst [$block getInsts] {
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
   set physical [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
-  if {$y0 < $strip_top - 0.01 && !$physical} {
+  if {$revision eq "b"} {
+    if {$y0 < $core_bottom - 0.01} { incr in_strip }
+  } elseif {$y0 < $strip_top - 0.01 && !$physical} {
     if {$strip_group ne "NULL" && [$inst getGroup] eq $strip_group} { incr strip_members } else { incr in_strip }
   }
   if {$walker_group ne "NULL" && [$inst getGroup] eq $walker_group} {
@@ -88,10 +111,15 @@ foreach macro $macros {
       incr in_halo
     }
   }
-  if {[um [$box yMin]] < $strip_top} { incr in_strip }
+  if {[um [$box yMin]] < ($revision eq "b" ? $core_bottom : $strip_top)} { incr in_strip }
 }
-result revision_b_strip [expr {$strip_group ne "NULL" && $in_strip == 0 && $strip_members > 0}] \
-  "$strip_members cells of the strip group, $in_strip other cells or macros below y $strip_top um"
+if {$revision eq "b"} {
+  result revision_b_strip [expr {$strip_group eq "NULL" && $in_strip == 0}] \
+    "strip given up, $in_strip cells or macros below the core edge at y $core_bottom um"
+} else {
+  result revision_b_strip [expr {$strip_group ne "NULL" && $in_strip == 0 && $strip_members > 0}] \
+    "$strip_members cells of the strip group, $in_strip other cells or macros below y $strip_top um"
+}
 result walker_strip [expr {$walker_group ne "NULL" && $outside_walker == 0}] \
   "[expr {$walker_group eq "NULL" ? 0 : [llength [$walker_group getInsts]]}] cells, $outside_walker outside x 0..$walker_right um"
 result macro_keepout [expr {$in_halo == 0}] "$in_halo cells within $macro_halo um of a macro"
@@ -102,7 +130,7 @@ result macro_keepout [expr {$in_halo == 0}] "$in_halo cells within $macro_halo u
 # Edge of each port: south, west, north or the notch's two edges
 proc pin_edge {x y} {
   set tolerance 0.25
-  if {$y < $tolerance} { return south }
+  if {abs($y - $::die_bottom) < $tolerance} { return south }
   if {$x < $tolerance} { return west }
   if {abs($y - $::die_height) < $tolerance && $x <= $::notch_x} { return north }
   if {abs($y - $::notch_y) < $tolerance && $x >= $::notch_x} { return notch_south }

@@ -81,5 +81,11 @@ set_propagated_clock [all_clocks]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 if {$worst < 0} { report_checks -path_delay $side -group_path_count 5 -format end -digits 1 }
+
+# Worst endpoints and paths, for the run records
+sta::redirect_file_begin $check_dir/slack_$corner.rpt
+report_checks -path_delay $side -group_path_count 10 -format end -digits 1
+report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
 result [expr {$worst >= 0}] [format "worst %s slack %.1f ps, total %.1f ps at the %s corner" \
   [dict get {max setup min hold} $side] $worst $total $corner]
