@@ -15,10 +15,26 @@ signal can be routed over the block.
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
 Karonga-IOMMU design plan. Two revisions are built. Revision B gives a full-width strip of 21 um along the south edge
-to the root-port block and keeps every other pin in place (section 6).
+to the root-port block and keeps every other pin in place (section 1.1). The README of the repository states which
+revision is signed off, at which commit.
 
-The block is not signed off yet. Until it is, the hand-off views are those of the best routed database, and the
-README of the repository states the status.
+Coordinate frame
+----------------
+
+Both revisions use one coordinate frame, revision A's, with its origin at revision A's south-west corner. Revision A
+spans y 0 to 240 um and revision B y 21 to 240 um, and every pin of the west, north and notch edges and every macro
+has the same coordinates in both. The databases, DEFs and GDS files of both revisions keep this frame, so either is
+placed with its origin at the same chip point, and revision B's south edge then lies 21 um above revision A's. An
+abstract of revision B has its own origin at its south-west corner (LEF SIZE 308 BY 219 and ORIGIN 0 -21), so its
+placement point is 21 um higher than that of revision A's abstract. The outlines are given in the following table.
+
+==========  ==============================================================  ===================
+Revision    Corners (um), counterclockwise                                  Bounding box (um)
+==========  ==============================================================  ===================
+A           (0, 0), (308, 0), (308, 160), (231, 160), (231, 240), (0, 240)   308 x 240
+B           (0, 21), (308, 21), (308, 160), (231, 160), (231, 240),         308 x 219
+            (0, 240)
+==========  ==============================================================  ===================
 
 Clocks
 ======
@@ -59,8 +75,9 @@ Request and response ports
 ``req_valid`` and ``req_page[q*36]`` of the other three ports, because a request is accepted only in the cycle in
 which its bank grants it. It does not depend on the port's own ``req_valid``. It is high when the port would win its
 bank, and a request is accepted when ``req_valid`` is high as well. The path from these pins to ``req_ready`` has
-146 ps inside the block, of which derates on the clock latency and the port buffers take about 80 ps, and the routed
-block does not yet meet it (design plan, section 11.3). The requester must meet the following obligations:
+146 ps inside the block, of which derates on the clock latency and the port buffers take about 80 ps (design plan,
+section 11.3). It is the block's worst setup path in revision A, met by 3.8 ps at the slow corner. The requester must
+meet the following obligations:
 
 * ``req_valid`` must not depend on ``req_ready``, or the two form a combinational loop.
 * A request, with every payload bit, is held stable until it is accepted.
@@ -120,15 +137,20 @@ Bump array
 
 The block is analysed with the bump array below, and the chip must place the block's supply bumps at exactly these
 centres. Each rail has square pads of 16 um on a 50 um square pitch, and the two rails are offset by half a pitch in x
-and in y. Only pads that lie wholly over the L are used. The centres are given in the following table, in block
-coordinates from the southwest corner of the die, with i and j counting from 0.
+and in y. Only pads that lie wholly over the revision's outline are used. The centres are given in the following
+table, in the common frame of section 1.1, with i and j counting from 0.
 
-======  =====  ===========================  ======================================================
-Rail    Pads   Centre (um)                  Pads used
-======  =====  ===========================  ======================================================
-VDD     22     (35.5 + 50 i, 47.5 + 50 j)   i = 0 to 3 with j = 0 to 3, and i = 4, 5 with j = 0 to 2
-VSS     28     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 4 with j = 0 to 4, and i = 5 with j = 0 to 2
-======  =====  ===========================  ======================================================
+========  ======  =====  ===========================  ======================================================
+Revision  Rail    Pads   Centre (um)                  Pads used
+========  ======  =====  ===========================  ======================================================
+A and B   VDD     22     (35.5 + 50 i, 47.5 + 50 j)   i = 0 to 3 with j = 0 to 3, and i = 4, 5 with j = 0 to 2
+A         VSS     28     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 4 with j = 0 to 4, and i = 5 with j = 0 to 2
+B         VSS     22     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 4 with j = 1 to 4, and i = 5 with j = 1, 2
+========  ======  =====  ===========================  ======================================================
+
+In revision B the VSS row at y 22.5 um straddles the south edge and serves the neighbour. Revision B's grid adds M9
+straps at half pitch from its core edge to y 85 um, so each pad in that band lies over three straps of its rail
+rather than two (design plan, section 12.3).
 
 The x positions put the centre lines of two straps of the pad's own rail under every pad, 12.5 um apart. Sign-off
 feeds each pad at points every 2 um along both straps over the pad's full height, so each pad must be joined to both
@@ -151,15 +173,15 @@ AXI4-Lite (``csr_``)          107     North                       x 2 to 229
 Clock, resets, test           38      North                       x 2 to 229
 ============================  ======  ==========================  ================================================
 
-In revision B the south edge moves north by 21 um, and the south pins move with it in the same order. The west,
-north and notch pins of revision B are identical to those of revision A, and no pin of those edges lies below y 24.
+In revision B the south edge moves north by 21 um, and the south pins move with it in the same order and at the same
+x. The west, north and notch pins of revision B are identical to those of revision A, and no pin of those edges lies
+below y 24.
 
 Hand-off views
 ==============
 
-The views are built from the routed database by ``make handoff`` into ``build/iommu/handoff/``, and those of
-revision B into ``build/iommu/handoff/rev_b/``. They are build products and are not kept in the repository. The views
-are listed below.
+The hand-off views are not built yet. They will be written from each revision's final database into
+``build/``, and are build products that are not kept in the repository. The planned views are listed below.
 
 ========  ===================================  ====================================================================
 View      File                                 Content
