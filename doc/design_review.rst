@@ -8,8 +8,10 @@ Findings
 ========
 
 The Karonga-IOMMU architecture plan was reviewed before design work by working concrete cases through it. Only
-faults that could be shown with a failing case were reported. Findings R1 to R13 come from the first review, and R14
-to R18 from a second review of the plan as fixed. Each fix is part of the Karonga-IOMMU design plan.
+faults that could be shown with a failing case were reported. Findings R1 to R13 come from the first review, R14
+to R18 from a second review of the plan as fixed. R19 to R21 were found while the revision B cut was built, and R22 to R25, with R21 again, by a review of the
+revision B section of the plan against the requirements alone. Each fix
+is part of the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
 covers the finding. Section 2 gives the state of each finding in the design as built. The findings are listed in the
@@ -96,6 +98,52 @@ R18    A toggle crossing reset in one   serious   None needed. Commands are     
        command.                                   to 0 and qualified by the           transfer, after odd and even
                                                   registered phase, and the core      numbers of earlier commands.
                                                   ignores them in reset or sweep.
+R19    Revision B's database shifted    serious   Revision B keeps revision A's       Pin comparison
+       to its own origin moves every              frame. Its die runs from y 21 to    (``make compare_pins``), sign-off's
+       cell and pin by 21 um, so the              240 um, and the integrator places   frozen check against revision A's
+       frozen comparison counts every             it 21 um higher than revision A.    DEF, ``cells_moved`` goal.
+       cell as moved and no pin
+       compares equal.
+R20    The four rows between the        serious   The cut moves those cells up by     Runs r18 to r20: S1 input paths
+       strip and revision B's core                four rows and frees the cells of    timed at the slow corner after
+       edge (y 21.06 to 22.14) hold               the first 5.4 um above the edge,    each cut, and the pin
+       512 cells of the S1 input                  which are legalized and then        comparison's moved-cell count.
+       paths. Legalized alone into                improved for wire length. About
+       the dense rows above, they                 3,500 cells move, against the
+       spread the paths and cost up               plan's estimate of 2% and the
+       to 20 ps at the slow corner.               limit of a quarter.
+R21    Six VSS pads of the bump row     serious   M9 straps at half pitch from the    Early drop of revision B at its
+       at y 22.5 straddle revision                core edge to y 85 um, and two       bumps (``make early_ir_b``).
+       B's south edge and belong to               more M6 pairs across each           Sign-off ir check of revision B
+       the neighbour, which leaves 22             replacement array. The bump array   (r19).
+       VSS pads and the south band                is the chip's and stays.
+       50 um from its nearest VSS
+       pad. Sign-off read 3.34% on
+       VSS.
+R22    An abstract of revision B        serious   The integration notes give the      Pin comparison in the common
+       written in the common frame                abstract of revision B its origin   frame. The abstract itself is a
+       claims the neighbour's strip               at its south-west corner (LEF       hand-off view still to be built.
+       (SIZE 308 BY 240), or, placed              ORIGIN 0 -21), placed 21 um
+       21 um higher, puts every pin               higher than revision A's.
+       21 um off.
+R23    The plan said revision A         minor     The plan states the region's true   Floorplan check of both
+       reserves the strip and that                extent, the 512 cells above it,     revisions. Pin comparison's
+       under 2% of cells move, but                the 21.06 um of core given up and   moved-cell count.
+       the region ends at y 21 and                the measured 3.8% of cells moved.
+       the cut moves 512 more cells
+       and gives up 21.06 um of core.
+R24    The request pins stand 21 um     minor     The plan states the distances in    Routed slack of revision B in
+       below the arbiter's first row              both revisions and gives revision   OpenROAD, and sign-off's slack
+       in revision A, not within                  B's figure for the handshake.       check of revision B.
+       15 um, and revision B changes
+       the handshake path with no
+       figure given.
+R25    Revision B has no placed         minor     The floorplan check of revision B   ``make check_floorplan_b``.
+       database, so its 64% is                    counts revision A's placed content
+       computed, and its routed                   over revision B's core, as
+       database reads 65.3%.                      revision A's target counts its
+                                                  placed design, and prints the
+                                                  routed share beside it.
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built

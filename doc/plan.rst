@@ -519,13 +519,10 @@ notch pins at y 160.
 Revision B strip
 ----------------
 
-Revision B gives the root-port block a full-width strip of 308 x 21 um along the south edge. It takes 21 um of the
-core's height over its width of 305.84 um, 6,423 um\ :sup:`2` or 9.6% of the core. Revision A already reserves it. It
-holds no macro, and an exclusive placement region keeps every cell out of it except the request port buffers.
-Revision B is a script on the routed revision A database. It removes the strip's rows and grid, moves the south pins
-north by 21 um in their order, moves the port buffers that stood in the strip, and reroutes what changed. The west,
-north and notch pins and every macro keep their places. About 220 port buffers and the cells displaced beside them
-move, well under 2% of the cells against the limit of a quarter. The netlist stays equivalent.
+Revision B gives the root-port block a full-width strip of 308 x 21 um along the south edge. In revision A the strip
+holds no macro, and an exclusive placement region from the core edge to y 21 um keeps every cell out of it except
+the 235 request port buffers. The region ends 0.06 um into row 74, so the four rows from y 21.06 to 22.14 um, which
+revision B also gives up, hold 512 cells of the south band. Revision B and its cut are described in section 12.
 
 Power grid and IR budget
 ========================
@@ -562,7 +559,9 @@ cells), then read 3.72% on VDD and 4.35% on VSS. Its worst points lay in the way
 can't reach and the 5.4 um M5 pattern fed with one strap pair in most channels, off-centre. With two M5 pairs of its
 own in every channel, M7 at twice the density and a denser, wider M8, the drop is 2.13% on VDD and 2.05% on VSS (run
 r16), about 0.9 point under the limit. The worst points are now in the north band and at the notch, the areas farthest from a
-pad of their own rail. Sign-off's ir check with the workload's activity decides.
+pad of their own rail. Sign-off's ir check with the workload's activity read 2.65% on VDD and 1.99% on VSS (r17),
+with the worst VSS point at the replacement arrays. These figures rest on the assumed macro powers and the macros'
+Liberty power, and are estimates.
 
 Clock tree
 ==========
@@ -582,9 +581,9 @@ clock-pin slew check is the only one.
 Budgets
 =======
 
-Synthesis and layout through detailed routing have been run at four walkers, and the measured figures below come
-from those runs. Sign-off, the equivalence proof of the routed netlist and the scan shift simulation have not been
-run. The other figures in this section are derived.
+The measured figures below come from the runs of revision A at four walkers, up to its whole sign-off (r17), and
+the other figures are derived. Figures of paths through an SRAM are estimates, since the SRAM timing views are
+typical only, and so are power and drop, which rest on the assumed macro powers.
 
 Area and utilization
 --------------------
@@ -602,13 +601,14 @@ Core of the L, 305.84 x 237.84 less 77 x 80 (um2)          66,581        Outline
 Cells and macros at 58% (um2)                              38,617
 Room for standard cells and taps at 58% (um2)              14,565
 Utilization of revision A                                  57.8%         Floorplan check
-Core of revision B, less 305.84 x 21 (um2)                 60,158
-Revision A content at 58%, over the revision B core        64.2%
+Core of revision B, from y 22.14 um (um2)                  60,140        Outline
+Utilization of revision B, placed content                  64.0%         Floorplan check
 =========================================================  ============  ======================
 
-The two utilization targets agree when the strip takes 1 - 58/64 = 9.4% of the core, and the 21 um strip takes 9.6%.
-At RTL freeze the placed area of revision A came to 57.8% of the L-shaped core (r17), so the outline stands as fitted.
-The strip keeps 9.6% of the core, and revision B lands at about 64%.
+The two utilization targets agree when the strip takes 1 - 58/64 = 9.4% of the core. Revision B's core starts on the
+first row boundary a core margin above its edge, at y 22.14 um, so it gives up 21.06 um of core height, 9.7% of the
+core. At RTL freeze the placed area of revision A came to 57.8% of the L-shaped core (r17), so the outline stands as
+fitted, and the same placed content fills 64.0% of revision B's core.
 
 Registers, cells and scan chains
 --------------------------------
@@ -673,14 +673,15 @@ built, about 35 ps more goes to the 5% derates on the clock latency at the refer
 at launch and early at capture with no common path to give it back. The input and output port buffers take about 45 ps,
 which leaves about 65 ps, three or four gates, for the ready logic. A port's ``req_ready`` therefore leaves out its
 own ``req_valid``, and the path from the pins passes one term for each rival port, their AND and the bank select on
-page bit 0. The valid, ready and page[0] pins of all four ports are grouped at the middle of the south edge within
-about 15 um of the arbiter, and the path may use SLVT.
+page bit 0. The valid, ready and page[0] pins of all four ports are grouped at the middle of the south edge, below
+the arbiter, and the path may use SLVT. In revision A their port buffers stand in the strip and the arbiter's rows
+begin 21 um above the pins, so the path carries at least 42 um of wire. In revision B the pins stand 1.14 um below
+the core.
 
 Synthesis sees neither the port buffers nor the derates. It therefore reads budget constraints
 (``constraints/iommu_synth.sdc``) after the functional ones, which move the request port delays of this path from
 340 to 380 ps for synthesis only, so that it maps the ready logic for speed. A budget of 400 ps gave a worse routed
-result. The routed design misses this path by 17.9 ps on ``req_ready`` at the slow corner (run r12), and every
-other path meets. The miss is listed as open for sign-off.
+result. Sign-off times this path at +3.8 ps at the slow corner in revision A (r17), the block's worst setup slack.
 
 S3 is the worst internal stage. Its estimate at the slow corner with derates is given below.
 
@@ -703,6 +704,118 @@ east leg (section 8.3), about 350 um from bank 0's farthest way channel, and the
 corner. The estimated slack is about 200 ps before the SRAM clock is advanced. The path from S1 to the macro inputs
 (S2) takes about 300 ps, so it has more than 400 ps of slack. The rehash loop has 2 cycles of margin against its
 limit of 6, and every stage in it is a short path between the read port and a walker in the walker strip.
+
+Revision B
+==========
+
+Revision B is the same block with a full-width strip of 21 um along the south edge given to the root-port block. It
+is cut from revision A's routed database by ``eco/cut.tcl`` and finished by revision A's own routing, fill and final
+scripts, so that the netlist, the macros and every pin away from the south edge stay as they are (``make
+revision_b``, into ``build/iommu_b/``).
+
+Outline and frame
+-----------------
+
+Revision B keeps revision A's coordinate frame. Its die runs from y 21 to 240 um, and its corners are (0, 21),
+(308, 21), (308, 160), (231, 160), (231, 240) and (0, 240) um, a bounding box of 308 x 219 um, 67,452 um\ :sup:`2`.
+Every frozen pin and macro therefore has the same coordinates in both databases, DEFs and GDS files, whose origin
+lies 21 um below revision B's south edge, and either revision placed at the same chip origin puts the north, west and
+notch edges in the same place. An abstract of revision B is 308 x 219 um with its origin at revision B's south-west
+corner (LEF ORIGIN 0 -21), so it is placed 21 um higher than revision A's. The core starts on the first row boundary at least one core margin above the new edge, at
+y 22.14 um, so that every kept row stays where it was. The outline, cores and utilization of both revisions are given
+in the following table.
+
+===============================  ==============================  ==============================
+Item                             Revision A                      Revision B
+===============================  ==============================  ==============================
+Die, y (um)                      0 to 240                        21 to 240
+Bounding box (um)                308 x 240                       308 x 219
+Core, y (um)                     1.08 to 238.92                  22.14 to 238.92
+L-shaped core (um2)              66,581                          60,140
+Placed content (um2)             38,467                          38,467
+Utilization, placed              57.8%                           64.0%
+Utilization, routed              59.0%                           65.3%
+===============================  ==============================  ==============================
+
+The targets of 58% and 64% count the placed design, before the clock tree and the repairs add about 2% of cells.
+Revision B has no placement of its own, so its figure counts revision A's placed content over revision B's core.
+Routed, both are about 1.2 points higher.
+
+The cut
+-------
+
+The script works on the routed database in the following steps.
+
+1. The outline is set to revision B's, and the kept rows and the routing tracks are written back exactly as revision
+   A had them, since setting the outline drops both.
+2. The strip's placement region goes. Fill and decap cells are removed everywhere, to be placed again at the end on
+   the same sites, and so are the 638 tap cells of the removed rows.
+3. Grid shapes of the removed rows go. The vertical straps on M5, M7 and M9 and the supply pins on M9 are cut back
+   to half a rail below the new core edge, as pdngen ended them in revision A. Horizontal straps on M6 and M8 that
+   crossed the cut go with their vias. The straps of section 12.3 are added.
+4. The 220 south pins move north by 21 um with the edge, keeping their x, layer and shape.
+5. The 235 request port buffers go to the first kept row beside their pins. The 512 cells in the four rows between
+   the strip and the new core edge (y 21.06 to 22.14) move up by four rows. The cells in the first 5.4 um of kept
+   rows are free to make room, and every other cell is locked. The legalizer places the free cells and then improves
+   their wire length.
+6. Every net with a moved pin, a moved cell or a wire below the new core edge loses its wires and is routed again,
+   globally at once and then in detail by revision A's routing stage.
+
+Legalized alone into the rows above, which the request pins had filled to 50 to 80%, the 512 cells spread the input
+paths of the bank arbiter's S1 registers, and those lost up to 20 ps at the slow corner (run r18). Freeing
+the first 5.4 um of rows and improving the placement kept them at revision A's slack. About 3,600 standard cells
+move, 3.8% of revision A's 94,546 by the pin comparison, against the estimate of 2% and the limit of a quarter.
+
+Grid and bumps
+--------------
+
+The bumps over revision B's own outline are those of the same array that lie wholly over it. The VDD pads are the
+same 22. Of the VSS pads, the row at y 22.5 um straddles the new south edge and belongs to the neighbour, which
+leaves 22, so the south band is fed from the VSS row at y 72.5 um. With revision A's grid less the strip, sign-off's
+drop on VSS was 3.34% (23.4 mV, run r18), against 1.99% in revision A, and its worst points were the two replacement
+arrays. Each array draws about 3.7 mW, its Liberty power and the assumed 0.4 mW, through M5 straps 0.12 um wide that
+reach a single M6 pair at its middle, which alone accounts for about 10 mV in both revisions. The cut adds two
+things to the grid, both clear of the standard cells.
+
+* M9 straps of both rails at half pitch, 6.25 um, from the core edge to y 85 um, above the VSS row at y 72.5 um,
+  with vias to every M8 strap of their own rail. M9 carries only power, so no signal moves. They carry the south
+  band's current down from the pads, and took the drop to 2.88% (r19).
+* Two more M6 pairs across each replacement array, near its bottom and top, with vias to the array's M5 straps and
+  to the M7 straps that cross them. Signal wires in their way are routed again.
+
+The drop of revision B is given in the following table.
+
+=======  =====================  =====================  =====================
+Rail     Revision A grid        With the M9 straps     With the M6 pairs
+         less the strip (r18)   (r19)                  (r19)
+=======  =====================  =====================  =====================
+VDD      within the limit       2.54% (17.8 mV)        1.55% (10.9 mV)
+VSS      3.34% (23.4 mV)        2.88% (20.2 mV)        2.14% (15.0 mV)
+=======  =====================  =====================  =====================
+
+The worst point of both rails is still a replacement array. These figures rest on the assumed macro powers and the
+macros' Liberty power, and are estimates.
+
+Timing and frozen items
+-----------------------
+
+The frozen items of the specification and the checks that hold them are given in the following table.
+
+======================================  ==========================================================================
+Frozen item                             Check
+======================================  ==========================================================================
+Netlist equivalent to revision A's      Sign-off's frozen check (ports and logic) and its equiv and rtl checks,
+                                        and the equivalence proof of the routed netlist (``make equivalence_b``)
+West, north and notch pins              Pin comparison (``make compare_pins``), name, layer, shape and position
+South pins in their order               Pin comparison, and sign-off's frozen check (pin order)
+Macros in place and orientation         Pin comparison
+At most a quarter of the cells moved    Pin comparison, and sign-off's ``cells_moved`` goal
+======================================  ==========================================================================
+
+The request pins stand 21 um nearer the arbiter than in revision A, so the request handshake gains slack. Timed in
+OpenROAD as sign-off times it, the routed revision B meets setup by 6.4 ps at the slow corner, on a miss handler path
+that the cut does not touch, with ``req_ready[2]`` at +14.8 ps against +2.5 ps in revision A, and hold by 5.9 ps at
+the fast corner. Paths through an SRAM are estimates, as in revision A.
 
 Deviations from the architecture plan
 =====================================

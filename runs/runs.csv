@@ -18,3 +18,4 @@ r16_grid,2026-12-24,16a9c4d,finish,-10.6,-19.2,7.7,0,0,,,early drop 2.13% VDD an
 r17_final_layout,2026-12-24,74e499c,finish,2.5,0.0,5.9,0,0,39307,57.8,79685 cells; whole sign-off PASS (setup +3.8 ps hold +6.3 ps IR 2.65%)
 r18_revision_b_cut,2026-12-24,a65788c,finish,6.4,0.0,5.9,0,0,39288,64.0,revision B cut from r17; cells below the cut legalized alone +0.1 ps (1569 moved); band of 5.4 um improved +6.4 ps (3484 moved); 2.7 um band -34.0 ps; sign-off ir VSS 3.34% on the first
 r19_revision_b_grid,2026-12-24,a65788c,finish,6.4,0.0,5.9,0,0,39288,64.0,M9 at half pitch over the south band and M6 pairs across the replacement arrays; sign-off drop VDD 1.55% VSS 2.14% (3.34% before); 3597 cells moved by the pin comparison
+r20_revision_b_signoff,2026-12-24,005fbe2,signoff,13.3,0.0,6.5,0,0,39288,64.0,whole sign-off PASS iommu-b (setup +13.3 ps hold +6.5 ps IR 2.14% cells moved 3597)

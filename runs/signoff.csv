@@ -18,3 +18,22 @@ iommu-a,setup_slack_ns,0.003814
 iommu-a,synth_cells,79649
 iommu-a,timed_endpoints,81599
 iommu-a,wire_length_um,1.20357e+06
+iommu-b,bench_cycles,13548
+iommu-b,bench_hit_latency_cycles,6
+iommu-b,bench_hit_translations_per_kcycle,2000
+iommu-b,bench_random_hit_translations_per_kcycle,1752
+iommu-b,bench_rehash_turnaround_cycles,4
+iommu-b,bench_walks_per_walker_per_round_trip_milli,836
+iommu-b,cell_area_um2,14930.8
+iommu-b,core_area_um2,66218.4
+iommu-b,die_area_um2,67452
+iommu-b,excepted_endpoints,1408
+iommu-b,exceptions,7
+iommu-b,hold_slack_ns,0.006513
+iommu-b,max_delays_ns,0.851
+iommu-b,period_ns,0.851
+iommu-b,power_mw,251.425
+iommu-b,setup_slack_ns,0.013332
+iommu-b,synth_cells,79649
+iommu-b,timed_endpoints,81599
+iommu-b,wire_length_um,1.20003e+06
