@@ -517,6 +517,7 @@ module iommu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    tests.seed          = seed;
     env.test_name       = test_name;
     env.watchdog_cycles = 60000;
     $display("%s: seed %0d", test_name, seed);

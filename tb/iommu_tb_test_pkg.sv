@@ -726,6 +726,33 @@ package iommu_tb_test_pkg;
           push(p, random_target(list), $urandom_range(99) < write_percent, $urandom_range(max_gap));
     endfunction
 
+    // Traffic drawn from +seed alone. The simulator's $urandom is shared with the
+    // memory model and the response checkers and is reseeded in gate-level runs,
+    // so a rate measured on it moves with them.
+    int          seed;
+    int unsigned draw_state;
+
+    function void draw_start();
+      draw_state = 32'h9E37_79B9 ^ seed;
+      if (draw_state == 0)
+        draw_state = 1;
+    endfunction
+
+    // xorshift32
+    function int draw(int range);
+      draw_state ^= draw_state << 13;
+      draw_state ^= draw_state >> 17;
+      draw_state ^= draw_state << 5;
+      return int'(draw_state % range);
+    endfunction
+
+    function void push_drawn(target_list_t list, int per_port, int write_percent);
+      draw_start();
+      for (int n = 0; n < per_port; n++)
+        for (int p = 0; p < PORTS; p++)
+          push(p, list[draw(list.size())], draw(100) < write_percent);
+    endfunction
+
     // ===========================================================================
     // Test: workload
     // ===========================================================================
@@ -774,6 +801,10 @@ package iommu_tb_test_pkg;
     // Test: random
     // ===========================================================================
 
+    // Steady window of the random-bank rate, and the requests queued on each port for it
+    localparam int RATE_WINDOW   = 4000;
+    localparam int RATE_REQUESTS = 2600;
+
     task test_random();
       target_t mixed[$];
       target_t crowded[$];
@@ -788,16 +819,16 @@ package iommu_tb_test_pkg;
       // Hit rate with random bank choice
       build_port_pools(64);
       warm(resident);
-      push_random(resident, 2600, 0, 20);
+      push_drawn(resident, RATE_REQUESTS, 20);
       wait_cycles(300);
       earlier = env.hits_taken;
-      wait_cycles(2000);
+      wait_cycles(RATE_WINDOW);
       taken = int'(env.hits_taken - earlier);
-      rate = taken / 2;
+      rate = taken * 1000 / RATE_WINDOW;
       $display("FIGURE random_hit_translations_per_kcycle %0d", rate);
-      if (taken < 3400 || taken > 3600)
-        env.fail($sformatf("%0d hit translations in 2,000 cycles with random page bit 0, specified 1,700 to 1,800 per 1,000",
-                           taken));
+      if (taken < RATE_WINDOW * 1700 / 1000 || taken > RATE_WINDOW * 1800 / 1000)
+        env.fail($sformatf("%0d hit translations in %0d cycles with random page bit 0, specified 1,700 to 1,800 per 1,000",
+                           taken, RATE_WINDOW));
       drain();
 
       // Everything random, with back-pressure and maintenance
