@@ -12,6 +12,7 @@ include flow/scan.mk
 include flow/power.mk
 include model/model.mk
 include eco/eco.mk
+include formal/formal.mk
 
 SIGNOFF        ?= signoff
 CONFIG         ?= signoff/iommu.toml
@@ -30,6 +31,7 @@ help:
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make mutant_proofs | mutant_proofs_case    proofs that the two surviving mutants change no output (outside CI)"
 	@echo "make signoff     both revisions from a clean build folder, the whole sign-off of each and the own scripts"
 
 # Function checks need only the sources
