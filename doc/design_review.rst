@@ -150,20 +150,19 @@ State in the design as built
 ============================
 
 The testbench runs named above are all in the sign-off configuration's run list, and every run passed in Verilator
-and in the four-state simulator at commit 74e499c. The Murphi models ran to completion without error (Karonga-IOMMU
-protocol models, section 3). Layout runs are recorded in ``runs/``. The state of each finding is given in the
-following table.
+on the RTL and on both routed netlists in sign-off's whole runs of both revisions (r21, r22). The Murphi models ran
+to completion without error (Karonga-IOMMU protocol models, section 3). Layout runs are recorded in ``runs/``. The
+state of each finding is given in the following table.
 
 =====  =================================================================================================
 No.    State
 =====  =================================================================================================
-R1     Every hit in the contention run took exactly 6 cycles. After routing (r15) the request handshake
-       meets setup by 7.8 ps at the slow corner, timed in OpenROAD as sign-off times it. The whole sign-off
-       has not been run on it.
-R2     The workload run measured 2,000 hit translations per 1,000 cycles, and the random run 1,752.
+R1     Every hit in the contention run took exactly 6 cycles. Sign-off times the request handshake at
+       +3.8 ps at the slow corner in revision A and +15.2 ps in revision B.
+R2     The workload run measured 2,000 hit translations per 1,000 cycles, and the random run 1,747.
 R3     The rehash turnaround was 4 cycles in every run where the address channel was free.
-R4     The control run checks ``ctl_clk_en`` against the master's clock in every cycle. Sign-off timing of the
-       ``csr_`` ports has not been run on a final layout.
+R4     The control run checks ``ctl_clk_en`` against the master's clock in every cycle. Sign-off's timing of
+       the ``csr_`` ports against ``ctl_clk`` passes in both revisions.
 R5     The control run reads every fault record in order and issues commands at each control phase.
 R6     Both Murphi models pass. The walks run checks one fetch sequence for each page in bursts of same-page
        misses.
@@ -172,8 +171,8 @@ R8     The outline grew to 308 x 240 um with a 77 x 80 um notch for 58% utilizat
        46 um walker strip holds the walkers and the read port, and the floorplan check passes every rule.
 R9     The early drop analysis at the assumed bumps read 3.40% on VDD and 3.51% on VSS (r14), because the way
        channels between stacked arrays had one M5 strap pair. With two strap pairs in each channel and a
-       denser M7 and M8 it reads 2.13% and 2.05% against the 3% limit (r16).
-R10    Synthesis gives 81,687 cells at four walkers (r12), under the working cap of 110,000.
+       denser M7 and M8 it reads 2.13% and 2.05% (r16), and sign-off reads 2.65% on VDD in revision A.
+R10    Synthesis gives 79,649 cells at four walkers (r17), under the working cap of 110,000.
 R11    Every run checks in the four-state simulator that no control output is unknown after reset, and the
        resets run fills after each reset.
 R12    The walks run fills one full set twice and checks by fetch count that the first fill stays.
@@ -186,4 +185,16 @@ R16    The contention run checks on every port that a waiting walk response stop
 R17    The control run checks the alignment of ``ctl_clk_en`` in every cycle.
 R18    The resets run applies each reset in each cycle of a control transfer after odd and even numbers of
        commands, and passes.
+R19    Sign-off's frozen check passes against revision A's final DEF, the pin comparison finds every west,
+       north and notch pin and every macro identical, and 3,597 cells (3.8%) moved (r20).
+R20    With the band freed and improved, the S1 input paths keep revision A's slack, and revision B's worst
+       setup slack is +13.3 ps at the slow corner (r18, r20).
+R21    Sign-off's drop in revision B is 1.55% on VDD and 2.14% on VSS (r19, r20).
+R22    The integration notes give the common frame and revision B's abstract origin. The abstract itself is
+       not built yet.
+R23    The plan gives the region's extent, the 512 cells above it and the measured share of moved cells.
+R24    The plan gives the distances of both revisions, and sign-off times the handshake at +15.2 ps in
+       revision B.
+R25    The floorplan check of revision B reads 64.0% placed and 65.3% routed, against 57.8% placed and
+       59.0% routed in revision A.
 =====  =================================================================================================
