@@ -2,7 +2,7 @@ name,figure,value
 iommu-a,bench_cycles,13548
 iommu-a,bench_hit_latency_cycles,6
 iommu-a,bench_hit_translations_per_kcycle,2000
-iommu-a,bench_random_hit_translations_per_kcycle,1752
+iommu-a,bench_random_hit_translations_per_kcycle,1747
 iommu-a,bench_rehash_turnaround_cycles,4
 iommu-a,bench_walks_per_walker_per_round_trip_milli,836
 iommu-a,cell_area_um2,14930.8
