@@ -21,7 +21,7 @@ iommu-a,wire_length_um,1.20357e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
-iommu-b,bench_random_hit_translations_per_kcycle,1752
+iommu-b,bench_random_hit_translations_per_kcycle,1747
 iommu-b,bench_rehash_turnaround_cycles,4
 iommu-b,bench_walks_per_walker_per_round_trip_milli,836
 iommu-b,cell_area_um2,14930.8
