@@ -4,66 +4,94 @@ Karonga-IOMMU is the I/O translation unit of a server host bridge. Four request 
 numbers through a 4,096-entry, 8-way TLB in two banks, and misses are resolved by walkers that read a hashed page
 table over an AXI4 read port. Invalidations, context writes and the fault log use an AXI4-Lite port on a control
 clock of half the core rate. The block is one flat level, `iommu`, in ASAP7 at 1.175 GHz (851 ps), with 36 SRAM
-macros in an L-shaped outline of 308 x 240 um.
+macros in an L-shaped outline. It is delivered in two revisions: revision A of 308 x 240 um, and revision B, which
+gives a full-width strip of 21 um along the south edge to the root-port block.
 
-<img src="doc/images/layout.png" width="480" alt="Routed layout of revision A">
+<img src="doc/images/layout.png" width="320" alt="Routed layout of revision A"> <img src="doc/images/layout_b.png" width="320" alt="Routed layout of revision B">
 
-The picture shows the routed revision A layout of run r17 (written by `flow/picture.tcl`, as `make picture` does).
-The notch in the northeast corner is left for the host bridge's ordering block, and the empty strip along the south
-edge is kept for revision B. The placement density map of the same run is `doc/images/density.png`.
+The pictures show the routed layouts of revision A (run r17, left) and revision B (run r20, right), both written by
+`flow/picture.tcl` (`make picture`, `make picture_b`) and drawn at the same scale. The notch in the northeast corner
+is left for the host bridge's ordering block. Revision A keeps the south strip for the request port buffers, and
+revision B is cut from revision A's routed database without it. The placement density map of r17 is
+`doc/images/density.png`.
 
 ## Status
 
-Revision A is signed off: `signoff run signoff/iommu.toml` ended with `SIGNOFF PASS iommu-a` (28 checks passed, 5 not
-applicable) on the layout of run r17, built at commit 74e499c, with the configuration of commit 8851ee5. RTL freeze
-is declared at commit 6b44267, the last change to the RTL, and the revision A outline is fixed at 308 x 240 um. The
-figures below come from that sign-off run unless a row names another run. Revision B, the reduced outline, has not
-been built.
+Both revisions are signed off. The whole `signoff run` ended with `SIGNOFF PASS iommu-a` on the layout of r17 (built
+at commit 74e499c) and with `SIGNOFF PASS iommu-b` on the layout of r20 (built at commit a65788c), with the
+configuration and testbench of commit fcac2d3 (runs r21 and r22). RTL freeze is declared at commit 6b44267, the last
+change to the RTL. The figures below come from those runs unless a row names another run, and figures of paths
+through an SRAM, of clock pins at the SRAMs, of power and of drop are estimates, since the SRAM views are typical
+only and the macro powers are assumed.
 
 | Item | State |
 |---|---|
 | RTL of every unit and macro at full size (WALKERS = 4), RTL freeze | closed |
 | Protocol models (`make model`) | closed, no error in the models as they stand |
 | Testbench, twelve runs, FIGURE lines within their goals | closed |
-| Mutants and coverage in CI | closed: 29 of 30 and 19 of 20 caught; 99.6% of lines and 99.4% of branches |
+| Mutants and coverage in CI | closed: 29 of 30 and 19 of 20 caught, the two survivors proved equivalent outside the command (`make mutant_proofs`); 99.6% of lines and 99.4% of branches |
 | Constraints against the specification's limits (`signoff run --early`) | closed |
-| Placement, clock tree, routing and GDS of revision A | closed (r17) |
-| Whole sign-off of revision A in both modes at three corners | closed: `SIGNOFF PASS` |
-| Equivalence of the routed netlist and the RTL, scan shift of all 16 chains | closed, both in CI |
-| Revision B | open, not built |
+| Revision A: placement, clock tree, routing, GDS and whole sign-off | closed: `SIGNOFF PASS iommu-a` |
+| Revision B: cut script, routing, GDS and whole sign-off | closed: `SIGNOFF PASS iommu-b` |
+| Pin comparison of revision B against revision A (`make compare_pins`) | closed: west, north and notch pins and macros identical, south pins in order |
+| Equivalence of each routed netlist and the RTL, scan shift of all 16 chains | closed; revision A's in CI |
+| Hand-off views (LEF, Liberty, netlist, SPEF, SDC) and release | open, not built |
 
-Two mutants survive: bit 1 of a response port's walk-wait counter, whose threshold falls on the same cycle either
-way, and bit 1 of a fill-record compare in the miss handler, which the maintenance unit's one fill at a time per
-bank makes unreachable. Neither is proved equivalent by the sign-off command. The random run's rate band of 1,700 to
-1,800 per 1,000 cycles is statistical: over 200 seeds two runs read 1,694 and 1,695, so a reseeded gate-level run can
-miss it about once in 1,000. The layout tool reads the request handshake about 35 ps worse than sign-off, so the
-routed-design check times slack in OpenROAD (`tools/README.rst`).
+Known weaknesses:
+
+- The sign-off command still counts two mutants as survivors: bit 1 of a response port's walk-wait counter and the
+  record-3 compare of a stale fill record in the miss handler. Both change no output. `make mutant_proofs` proves the
+  first by an unbounded model check of the module against its mutant, and the second in a harness of the miss
+  handler and the maintenance unit that assumes the rest of the block's inputs free; the list of readers of record 3
+  that the second proof compares was taken from the RTL by hand. Each proof has a case in `tests/cases/` that it
+  rejects (`make mutant_proofs_case`).
+- The random-bank rate check draws its traffic from the bench's own generator seeded by `+seed`, so a reseeded
+  gate-level run reads the same figure as the RTL run. Over 200 seeds the figure ranged from 1,726 to 1,771, with a
+  standard deviation of 9.6, against the band of 1,700 to 1,800: the listed seeds cannot fail falsely, and an
+  arbitrary seed would fail about twice in ten million if the spread is normal.
+- Revision A's setup margin at the slow corner is small (+3.8 ps, the request handshake), and moved by about 10 ps
+  between runs with small netlist changes.
+- The layout tool reads the request handshake about 35 ps worse than sign-off, so the routed-design check times
+  slack in OpenROAD (`tools/README.rst`).
+- Revision B moves 3.8% of the standard cells, against the plan's estimate of 2% and the limit of a quarter, to keep
+  the timing of the paths above the cut (run r18).
+- The DRC deck ran on 149 of 744 windows in revision A and 137 of 682 in revision B, and ASAP7 has no LVS deck, so
+  the GDS's wires were traced to the cells' pins without device extraction.
+- CI builds revision B from revision A's routed database and checks its routing, slack and pins, but not its
+  equivalence proof or drop, which `make signoff` runs.
+- `make signoff` has not been run as one command from a clean checkout. Its parts were: both revisions rebuilt from
+  a clean clone by `make test` at 6ba32e1 to the same DEFs as r17 and r20, the whole sign-off of each (r21, r22),
+  and each revision's own checks (r17, r20).
+- One commit (6b44267) also carries grid channel straps that were staged in the shared index at the time.
 
 ## Targets and results
 
-The table compares the specification's targets with the measured results.
+The table compares the specification's targets with the measured results of both revisions.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock period | 851 ps | setup slack +3.8 ps (slow corner), hold +6.3 ps (fast corner) | sign-off, r17 |
-| Clock slew at register pins, typical corner | at most 60 ps | 47.6 ps | sign-off, r17 |
-| Clock skew | | 43.1 ps | sign-off, r17 |
-| Static drop | at most 3% | 2.65% (18.5 mV) | sign-off, r17 |
-| Power on the workload run | | 251 mW, 205 mW of it in the SRAM macros | sign-off, r17 |
-| Hit translations per 1,000 cycles | 2,000 | 2,000 | bench `+test=workload` |
-| Hit latency | 6 cycles | 6 | bench, largest over all runs |
-| Rehash turnaround | 4 cycles, at most 6 | 4 | bench, largest over all runs |
-| Random-bank hit rate | 1,700 to 1,800 per 1,000 cycles | 1,752 | bench `+test=random` |
-| Walks per walker per round trip | | 0.836 at a 44-cycle round trip | bench `+test=walks` |
-| Synthesized cells | about 80,000 | 79,649 at 4 walkers | sign-off, r17 |
-| Utilization of the L-shaped core | 58% | 57.8% | floorplan check, r17 |
-| SLVT share of cells | at most 28% | 15.2% | `make check_slvt`, r17 |
-| Router violations | 0 | 0 | sign-off, r17 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off, r17 |
-| Line and branch coverage | 90% each | 99.6%, 99.4% | sign-off, r17 |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Clock period | 851 ps | setup +3.8 ps (slow), hold +6.3 ps (fast) | setup +13.3 ps (slow), hold +6.5 ps (fast) | sign-off, r21, r22 (estimate on SRAM paths) |
+| Clock slew at register pins, typical corner | at most 60 ps | 47.6 ps | 47.9 ps | sign-off, r21, r22 |
+| Clock skew | | 43.1 ps | 42.9 ps | sign-off, r21, r22 |
+| Static drop | at most 3% | 2.65% (18.5 mV, VDD) | 2.14% (15.0 mV, VSS) | sign-off, r21, r22 (estimate) |
+| Power on the workload run | | 251 mW, 205 mW in the SRAMs | 251 mW | sign-off, r21, r22 (estimate) |
+| Die area (bounding box) | 73,920 um2 (A) | 73,920 um2 | 67,452 um2 | sign-off, r21, r22 |
+| Utilization of the L-shaped core | 58% (A), 64% (B) | 57.8% | 64.0% (65.3% routed) | floorplan check, r17, r20 |
+| Standard cells moved by revision B | at most a quarter | | 3,597 (3.8%) | sign-off, r22 |
+| West, north and notch pins, macros | identical to revision A | | identical | pin comparison, r20 |
+| Hit translations per 1,000 cycles | 2,000 | 2,000 | 2,000 | bench `+test=workload` |
+| Hit latency | 6 cycles | 6 | 6 | bench, largest over all runs |
+| Rehash turnaround | 4 cycles, at most 6 | 4 | 4 | bench, largest over all runs |
+| Random-bank hit rate | 1,700 to 1,800 per 1,000 cycles | 1,747 | 1,747 | bench `+test=random` |
+| Walks per walker per round trip | | 0.836 at a 44-cycle round trip | same | bench `+test=walks` |
+| Synthesized cells | about 80,000 | 79,649 at 4 walkers | same netlist | sign-off |
+| SLVT share of cells | at most 28% | 15.2% | 15.2% | `make check_slvt`, `check_slvt_b` |
+| Router violations | 0 | 0 | 0 | sign-off, r21, r22 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | same | sign-off, r21 |
+| Line and branch coverage | 90% each | 99.6%, 99.4% | same | sign-off, r21 |
 
-The run records are in `runs/`, with one table of all runs in `runs/runs.csv`, and the recorded sign-off figures in
-`runs/signoff.csv` (written by `signoff run --record`).
+The run records are in `runs/`, with one table of all runs in `runs/runs.csv`, and the recorded sign-off figures of
+both revisions in `runs/signoff.csv` (written by `signoff run --record`).
 
 ## Building and testing
 
@@ -71,24 +99,30 @@ CI runs `.ci/run`, which installs what it needs and calls the test command:
 
     make test
 
-`make test` runs the sign-off command's function checks (lock, design, bench, coverage and mutants), the flow from synthesis to
-detailed routing, the routed-design check against `signoff/pending`, the floorplan and scan check, the scan shift
-simulation of the routed netlist, the sign-off command's early checks on the placed design, and the equivalence
-proof of the routed netlist. It took 24 minutes on 4 threads at commit 8851ee5. Other targets:
+`make test` runs the sign-off command's function checks (lock, design, bench, coverage and mutants), the flow of
+revision A from synthesis to detailed routing, the routed-design check against `signoff/pending`, the floorplan and
+scan check, the scan shift simulation of the routed netlist, the sign-off command's early checks on the placed
+design and the equivalence proof of the routed netlist, then revision A's fill and final stages, the revision B cut
+through detailed routing and final, revision B's routed-design check and the pin comparison. It took 28 minutes (1,707 s) with an empty HOME
+in a clean clone at commit 6ba32e1, with the default 8 threads for the layout tool and 4 for sign-off, and
+rebuilt both revisions to the same DEFs as the signed-off layouts of r17 and r20. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make function` | the sign-off command's lock, design, bench, coverage and mutants checks |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `picture` | one stage of the flow and those before it |
-| `make check_flow`, `check_floorplan` | the routed-design and floorplan checks; the `_case` targets show each failing on a broken design |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `picture` | one stage of revision A's flow and those before it |
+| `make revision_b`, `picture_b` | revision B, cut from revision A's final database by `eco/cut.tcl`, to GDS, and its picture |
+| `make check_flow`, `check_floorplan` and `check_flow_b`, `check_floorplan_b` | the routed-design and floorplan checks of each revision; the `_case` targets show each failing on a broken design |
+| `make compare_pins` | the comparison of revision B's pins, macros and moved cells with revision A's; `compare_pins_case` shows it failing |
 | `make early` | the sign-off command's checks of constraints and taps on the placed design |
-| `make equivalence` | the equivalence proof of the routed netlist against the RTL |
-| `make scan_shift`, `check_slvt`, `unknowns`, `early_ir` | the scan shift simulation, the SLVT share, the four-state check of known outputs after reset, and the early drop analysis |
+| `make equivalence`, `equivalence_b` | the equivalence proof of each routed netlist against the RTL |
+| `make scan_shift`, `check_slvt`, `unknowns`, `early_ir` (and the `_b` forms) | the scan shift simulation, the SLVT share, the four-state check of known outputs after reset, and the early drop analysis |
+| `make mutant_proofs`, `mutant_proofs_case`, `rate_band_case` | the proofs of the two surviving mutants, their rejected cases, and the rejected rate-band case (outside CI) |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make signoff` | every stage from an empty build folder, the whole sign-off, then the project's own checks |
+| `make signoff` | both revisions from an empty build folder, the whole sign-off of each, then the project's own checks of each |
 
-A stage reruns when the content of its inputs changes, and saves its database under `build/iommu/`. The build
-folder is never committed.
+A stage reruns when the content of its inputs changes, and saves its database under `build/iommu/` (revision A) or
+`build/iommu_b/` (revision B). The build folder is never committed.
 
 ## Tools
 
@@ -98,7 +132,8 @@ The project needs the following tools, all installed on the build machine.
   stand in `signoff/pending`.
 - A synthesis tool, a place-and-route tool, a four-state simulator and an equivalence checker. `tools/README.rst`
   names them, with their versions and the step each one runs, and only files in `tools/` name them.
-- Verilator, which the sign-off command uses for the bench, and Rumur for the protocol models.
+- Verilator, which the sign-off command uses for the bench, Rumur for the protocol models, and SBY with Yosys, ABC
+  and Z3 for the mutant proofs.
 - OpenROAD for the layout pictures and for timing the routed slack as sign-off does, KLayout for the GDS merge, GNU
   make, Python 3 and docutils.
 
@@ -112,8 +147,10 @@ The project needs the following tools, all installed on the build machine.
 | `model/` | the Murphi protocol models |
 | `constraints/` | the functional and scan shift constraints, and the synthesis budget |
 | `flow/` | the layout scripts and their settings, by stage |
+| `eco/` | the script that cuts revision B from revision A's routed database, and its make include |
+| `formal/` | the proofs that the two surviving mutants change no output |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | the sign-off configurations of both revisions, the specification's limits, the bump feed points and the list of open items |
 | `doc/` | the interface specification, the design plan, the integration notes and the design review |
 | `runs/` | records of the flow runs |
 | `tests/cases/` | inputs that the project's checks must reject |
