@@ -103,9 +103,10 @@ CI runs `.ci/run`, which installs what it needs and calls the test command:
 revision A from synthesis to detailed routing, the routed-design check against `signoff/pending`, the floorplan and
 scan check, the scan shift simulation of the routed netlist, the sign-off command's early checks on the placed
 design and the equivalence proof of the routed netlist, then revision A's fill and final stages, the revision B cut
-through detailed routing and final, revision B's routed-design check and the pin comparison. It took 28 minutes (1,707 s) with an empty HOME
-in a clean clone at commit 6ba32e1, with the default 8 threads for the layout tool and 4 for sign-off, and
-rebuilt both revisions to the same DEFs as the signed-off layouts of r17 and r20. Other targets:
+through detailed routing and final, revision B's routed-design check and the pin comparison. It took 28 minutes
+(1,707 s) with an empty HOME in a clean clone at commit 6ba32e1, with the default 8 threads for the layout tool and
+4 for sign-off, and rebuilt both revisions to the same DEFs as the signed-off layouts of r17 and r20. Other
+targets:
 
 | Target | What it does |
 |---|---|
