@@ -1,0 +1,168 @@
+# ==============================================================================
+# port_timing.tcl : port timing from the routed block or its model
+# ==============================================================================
+# Run in OpenSTA, one corner and one side a session. PORT_SIDE block times
+# the views' netlist with its parasitics under the functional SDC; PORT_SIDE
+# model times the corner's Liberty model in a wrapper, with the partner
+# registers clocked at the block's reference latency that the block side wrote.
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { error "port_timing.tcl: $name is not set" }
+  return $default
+}
+set platform_dir [setting PLATFORM_DIR]
+set view_dir     [setting VIEW_DIR]
+set corner       [setting PORT_CORNER]
+set side         [setting PORT_SIDE]
+set func_sdc     [setting FUNC_SDC]
+set table        [setting PORT_TABLE]
+source [file join [file dirname [info script]] .. flow view_corners.tcl]
+
+# Interfaces and their ports
+set interfaces {
+  req_in      in  clk     340 {req_valid[*] req_sid[*] req_page[*] req_write[*] req_tag[*]}
+  req_ready   out clk     340 {req_ready[*]}
+  rsp_in      in  clk     300 {rsp_ready[*]}
+  rsp_out     out clk     300 {rsp_valid[*] rsp_tag[*] rsp_ppage[*] rsp_status[*]}
+  mem_in      in  clk     465 {mem_arready mem_rvalid mem_rdata[*] mem_rid[*] mem_rresp[*] mem_rlast}
+  mem_out     out clk     465 {mem_arvalid mem_araddr[*] mem_arid[*] mem_rready}
+  csr_in      in  ctl_clk 850 {csr_awvalid csr_awaddr[*] csr_wvalid csr_wdata[*] csr_wstrb[*] csr_bready
+                               csr_arvalid csr_araddr[*] csr_rready}
+  csr_out     out ctl_clk 850 {csr_awready csr_wready csr_bvalid csr_bresp[*] csr_arready csr_rvalid csr_rdata[*]
+                               csr_rresp[*] csr_irq}
+  ctl_clk_en  in  clk     300 {ctl_clk_en}
+}
+set core_period 851
+set reference_file $view_dir/port_reference_$corner.txt
+
+suppress_msg 1212
+
+proc ps {time} { format %.1f [sta::time_sta_ui $time] }
+
+# Worst path end of one interface and check, as
+# {slack arrival required port}
+proc worst_end {ports direction check} {
+  set side [dict get {setup max hold min} $check]
+  if {$direction eq "in"} {
+    set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+  } else {
+    set ends [find_timing_paths -from [all_clocks] -to $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+  }
+  if {![llength $ends]} { error "port_timing.tcl: no $check path [expr {$direction eq "in" ? "from" : "to"}] $ports" }
+  set end [lindex $ends 0]
+  set pins [[$end path] pins]
+  set port [get_full_name [lindex $pins [expr {$direction eq "in" ? 0 : "end"}]]]
+  list [ps [$end slack]] [ps [$end data_arrival_time]] [ps [$end data_required_time]] $port
+}
+
+# ------------------------------------------------------------------------------
+# Routed block
+# ------------------------------------------------------------------------------
+if {$side eq "block"} {
+  foreach file [view_libraries $platform_dir $corner] { read_liberty $file }
+  read_verilog $view_dir/iommu.v
+  link_design iommu
+  read_spef $view_dir/iommu.spef
+  report_parasitic_annotation
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+
+  # The reference latency of each clock, late and early, as the input and
+  # output budgets see it: found from one port's paths, whose uncertainty and
+  # budget are taken off again
+  set stream [open $reference_file w]
+  foreach clock {clk ctl_clk} input {req_valid[0] csr_wvalid} input_budget {340 850} \
+          output {rsp_valid[0] csr_rvalid} output_budget {300 850} period [list $core_period [expr {2 * $core_period}]] {
+    set latencies {}
+    foreach check {max min} {
+      set end [lindex [find_timing_paths -from [get_ports $input] -path_delay $check] 0]
+      set start [sta::time_sta_ui [[[$end path] start_path] arrival]]
+      lappend latencies [expr {$start - ($check eq "max" ? $input_budget : 0)}]
+    }
+    set end [lindex [find_timing_paths -from [get_clocks $clock] -to [get_ports $output] -path_delay max] 0]
+    lappend latencies [expr {[sta::time_sta_ui [$end data_required_time]] - $period + $output_budget + 25}]
+    set end [lindex [find_timing_paths -from [get_clocks $clock] -to [get_ports $output] -path_delay min] 0]
+    lappend latencies [expr {[sta::time_sta_ui [$end data_required_time]] - 8}]
+    puts $stream "$clock [lmap latency $latencies { format %.2f $latency }]"
+  }
+  close $stream
+} elseif {$side eq "model"} {
+  # ----------------------------------------------------------------------------
+  # Model in a wrapper
+  # ----------------------------------------------------------------------------
+  foreach file [view_libraries $platform_dir $corner] { read_liberty $file }
+  read_liberty $view_dir/iommu_[string tolower $corner].lib
+  set ports {}
+  set declarations {}
+  set connections {}
+  set stream [open $view_dir/iommu.v]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range name]} {
+      lappend ports $name
+      lappend declarations "  $direction $range $name;"
+      lappend connections ".$name\($name\)"
+    }
+    if {[regexp {^\s*(wire|[A-Za-z0-9_]+_ASAP7)} $line]} break
+  }
+  close $stream
+  set wrapper $view_dir/port_wrapper_$corner.v
+  set stream [open $wrapper w]
+  puts $stream "module iommu_wrapper ([join $ports {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  iommu u_block ([join $connections {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  read_verilog $wrapper
+  link_design iommu_wrapper
+
+  set reference {}
+  set stream [open $reference_file]
+  foreach line [split [string trim [read $stream]] \n] { dict set reference [lindex $line 0] [lrange $line 1 end] }
+  close $stream
+
+  # The control clock is not a pin of the model: its ports are timed against
+  # clk with the control clock's two core cycles.
+  create_clock -name clk -period $core_period [get_ports clk]
+  set_clock_uncertainty -setup 25 [get_clocks clk]
+  set_clock_uncertainty -hold 8 [get_clocks clk]
+  # The model's clock tree arcs count only under a propagated clock.
+  set_propagated_clock [get_clocks clk]
+  # The model's delay arcs carry no derate, its checks do: the block is
+  # derated as a cell, as the integration notes ask.
+  set_timing_derate -early 0.95 -cell_delay [get_cells u_block]
+  set_timing_derate -late 1.05 -cell_delay [get_cells u_block]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+  foreach {name direction clock budget patterns} $interfaces {
+    lassign [dict get $reference $clock] in_late in_early out_late out_early
+    set group [get_ports $patterns]
+    if {$direction eq "in"} {
+      set_input_delay -clock clk -max [expr {$budget + $in_late}] $group
+      set_input_delay -clock clk -min $in_early $group
+    } else {
+      set_output_delay -clock clk -max [expr {$budget - $out_late}] $group
+      set_output_delay -clock clk -min [expr {-$out_early}] $group
+    }
+    if {$clock eq "ctl_clk"} {
+      set_multicycle_path -setup 2 [expr {$direction eq "in" ? "-from" : "-to"}] $group
+      set_multicycle_path -hold 1 [expr {$direction eq "in" ? "-from" : "-to"}] $group
+    }
+  }
+} else {
+  error "port_timing.tcl: PORT_SIDE must be block or model"
+}
+
+# ------------------------------------------------------------------------------
+# Table rows
+# ------------------------------------------------------------------------------
+set stream [open $table a]
+foreach {name direction clock budget patterns} $interfaces {
+  foreach check {setup hold} {
+    lassign [worst_end [get_ports $patterns] $direction $check] slack arrival required port
+    puts $stream [join [list $corner $side $name $check $slack $arrival $required $port] \t]
+  }
+}
+close $stream
+puts "port_timing: $side at $corner written to $table"
