@@ -75,7 +75,7 @@ Figure                              Value
 Setup slack                         +3.8 ps (func, slow corner)
 Hold slack                          +6.3 ps (func and shift, fast)
 Setup slack in scan shift           +3.83 ns (slow corner)
-Clock latency, skew, slew           252 ps, 43.1 ps, 47.6 ps
+ctl_clk latency SS, skew, slew TT   252 ps, 43.1 ps, 47.6 ps
 Static drop                         2.65% (18.5 mV)
 Power on the workload run           251 mW (SRAM macros 205 mW)
 Synthesized cells                   79,649

@@ -27,7 +27,7 @@ Figure                              Revision A (r17)    Revision B (r20)
 Die area (bounding box, um2)        73,920              67,452
 Setup slack, slow corner            +3.8 ps             +13.3 ps
 Hold slack, fast corner             +6.3 ps             +6.5 ps
-Clock latency, skew, slew (TT)      252, 43.1, 47.6 ps  253, 42.9, 47.9 ps
+ctl_clk latency SS, skew, slew TT   252, 43.1, 47.6 ps  253, 42.9, 47.9 ps
 Static drop                         2.65% (VDD)         2.14% (VSS)
 Power on the workload run           251 mW              251 mW
 Cells moved, added, removed         (start)             3,597, 0, 0

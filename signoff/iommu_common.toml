@@ -78,7 +78,7 @@ scheme = "reset"
 from = ["ctl_rst_n"]
 to = ["u_ctl_reset_sync.stage1", "u_ctl_reset_sync.stage2"]
 modes = ["func"]
-reason = "the control reset pin into its two-stage synchronizer, asserted at once and released on clk"
+reason = "the control reset pin into its two-stage synchronizer, asserted at once and released on ctl_clk"
 
 [[crossing]]
 scheme = "other"
