@@ -7,16 +7,15 @@ Karonga-IOMMU integration notes
 Block
 =====
 
-Karonga-IOMMU is delivered as one hard block, ``iommu``, for each host bridge. Its outline is an L, a bounding box of
-308 x 240 um whose northeast corner of 77 x 80 um is left for the host bridge's ordering block. The design plan gives
-its corners (section 8.1). The outline is fixed for revision A, since RTL freeze left the placed design at 58% of
-its core. Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no chip
-signal can be routed over the block.
+Karonga-IOMMU is delivered as one hard block, ``iommu``, for each host bridge. It comes in two revisions. Revision A
+is an L, a bounding box of 308 x 240 um whose northeast corner of 77 x 80 um is left for the host bridge's ordering
+block. Revision B is the same block less a full-width strip of 21 um along the south edge, which is given to the
+root-port block. Both revisions have the same netlist, macros and pins, except that the south pins of revision B
+move north with its edge. Revision A passed the whole sign-off in run r21 and revision B in run r22, on the layouts
+of runs r17 and r20.
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
-Karonga-IOMMU design plan. Two revisions are built. Revision B gives a full-width strip of 21 um along the south edge
-to the root-port block and keeps every other pin in place (section 1.1). The README of the repository states which
-revision is signed off, at which commit.
+Karonga-IOMMU design plan, whose section 12 describes revision B. Both outlines are fixed, since the RTL is frozen.
 
 Coordinate frame
 ----------------
@@ -36,6 +35,33 @@ B           (0, 21), (308, 21), (308, 160), (231, 160), (231, 240),         308 
             (0, 240)
 ==========  ==============================================================  ===================
 
+Strip, notch and keep-outs
+--------------------------
+
+In the common frame the strip runs from x 0 to 308 um and from y 0 to 21 um. In revision A it is part of the block.
+It holds no macro, and an exclusive placement region keeps every logic cell out of it except the 235 request port
+buffers, which stand beside the south pins. Its rows still hold tap and fill cells, and the block's grid and the
+wires of the request nets cross it, so the chip may place nothing in it. In revision B the strip belongs to the
+root-port block. The DEF of r20 holds no cell, wire or pin below y 21 um, and revision B's core starts at y 22.14 um
+(design plan, section 12.1). The root-port block then lies directly under the request pins, which it drives.
+
+Pins keep clear of the strip's height on every edge but the south. The west pins start at y 24.0 um in both
+revisions, and the east edge of the south leg (x 308 um, y 0 to 160 um) holds no pin.
+
+The notch, x 231 to 308 um and y 160 to 240 um, lies outside both outlines and is left to the ordering block. The
+response pins face it from the notch's south and west edges (section 6).
+
+The 36 macros stand at least 2 um inside every edge of both outlines. The lowest are the two context arrays, from
+y 23.04 um. Their placement halos of 1 um therefore lie inside the block, and no macro keep-out reaches the chip.
+
+Routing layers
+--------------
+
+The block uses every routing layer of the kit. Signals and the clock tree use M1 to M7, and M8 and M9 carry only the
+block's power mesh. The chip may therefore route nothing over either outline, on any layer. Its only connection from
+above is the join of the bump pads to the M9 straps (section 5). Sign-off found no signal net above M7 and no supply
+net above M9 in either revision (r21, r22).
+
 Clocks
 ======
 
@@ -44,8 +70,8 @@ Core clock
 
 ``clk`` (851 ps) enters at the north edge. Every port budget counts from the mean arrival of ``clk`` at the block's
 registers, not from the pin. The chip's clock tree must therefore clock each partner register together with the
-block's registers, at the arrival at the ``clk`` pin plus the block's insertion delay, which the Liberty views carry
-in their arcs. The block's tree holds its registers on port paths within 30 ps of the mean arrival.
+block's registers, at the arrival at the ``clk`` pin plus the block's mean insertion delay of section 2.4. Both
+clocks carry an uncertainty of 25 ps for setup and 8 ps for hold, in functional mode and in scan shift.
 
 Control clock phase
 -------------------
@@ -68,6 +94,46 @@ A master whose control clock rises on the odd core edges is in antiphase with th
 for the 850 ps budget, and it is not supported. The enable has no reset inside the block, so the phase is kept through
 either reset, and ``ctl_clk_en`` must go on toggling while a reset is low. In scan shift ``ctl_clk_en`` is ignored.
 
+Generated control clock
+-----------------------
+
+The control clock has no pin. The functional constraints create it as ``ctl_clk`` at the output of the divider's
+clock gate, generated from ``clk`` with ``-edges {1 2 5}``. It rises with the first rising edge of ``clk``, falls
+with the first falling edge and rises again with the third rising edge. Its period is therefore 1,702 ps, and it is
+high for 425.5 ps, a quarter of the period. Its rising edges are the control edges of the waveform in section 2.2,
+and the control port is timed against them. The control registers are a branch of the one clock tree behind the
+gate, and every crossing between the two clocks is timed as an ordinary path of one core period.
+
+In scan shift the gate is held open by ``test_mode``. The scan shift constraints then create ``ctl_clk`` at the same
+pin with ``-divide_by 1 -combinational``, so every register shifts on ``clk``.
+
+Clock tree figures
+------------------
+
+The clock tree figures of both revisions are given in the following table. The insertion delay is the mean clock
+arrival at the registers' clock pins, measured from the ``clk`` pin. The skew is the largest spread of those
+arrivals at any corner, and the port registers' spread is the largest distance of a register on a port path from the
+mean.
+
+========================================  ========================  ========================  ==========
+Figure                                    Revision A (r21)          Revision B (r22)          Limit
+========================================  ========================  ========================  ==========
+Clock pins of registers and macros        19,023                    19,023
+Insertion delay of ``clk``, slow,         247.9, 193.0, 163.1       248.6, 193.6, 163.6
+typical, fast corner (ps)
+Insertion delay of ``ctl_clk``, slow,     252.2, 197.3, 167.4       253.2, 198.1, 168.1
+typical, fast corner (ps)
+Skew of the register arrivals (ps)        43.1                      42.9
+Port registers' spread, slow corner,      22.8                      22.7                      42.6
+``clk`` (ps)
+Port registers' spread, slow corner,      15.0                      14.9                      85.1
+``ctl_clk`` (ps)
+Clock slew at register pins, typical      47.6                      47.9                      60
+corner (ps)
+========================================  ========================  ========================  ==========
+
+The limits on the port registers' spread are 5% of each clock's period.
+
 Request and response ports
 ==========================
 
@@ -76,8 +142,7 @@ Request and response ports
 which its bank grants it. It does not depend on the port's own ``req_valid``. It is high when the port would win its
 bank, and a request is accepted when ``req_valid`` is high as well. The path from these pins to ``req_ready`` has
 146 ps inside the block, of which derates on the clock latency and the port buffers take about 80 ps (design plan,
-section 11.3). It is the block's worst setup path in revision A, met by 3.8 ps at the slow corner. The requester must
-meet the following obligations:
+section 11.3). The requester must meet the following obligations:
 
 * ``req_valid`` must not depend on ``req_ready``, or the two form a combinational loop.
 * A request, with every payload bit, is held stable until it is accepted.
@@ -85,6 +150,20 @@ meet the following obligations:
 * ``req_ready`` is captured by a register within 340 ps of the pin, setup included.
 * The drivers of ``req_valid``, ``req_page[p*36]`` and the receivers of ``req_ready`` stand close to the middle of
   the block's south edge, where those 12 pins are grouped.
+
+The timing of the request handshake in both revisions is given in the following table. The request pins of
+revision B stand 21 um nearer the bank arbiter, so the path gains slack there.
+
+==============================================  ===============================  ===============================
+Figure                                          Revision A (r21)                 Revision B (r22)
+==============================================  ===============================  ===============================
+Setup slack, slow corner, ``req_page[0]`` to    +3.8 ps, the block's worst       +15.2 ps
+``req_ready[2]``                                setup path
+Hold slack of the handshake, fast corner        +39.8 ps, ``req_page[36]`` to    +34.5 ps, ``req_valid[3]`` to
+                                                ``req_ready[1]``                 ``req_ready[1]``
+Worst setup path of the block, slow corner      The handshake above              +13.3 ps, ``rsp_ready[2]`` to
+                                                                                 request port 2's credit count
+==============================================  ===============================  ===============================
 
 Responses are registered at the notch. Ports 0 and 1 stand on the notch's south edge and ports 2 and 3 on its west
 edge, facing the ordering block. ``rsp_ready`` is timed into the block with a budget of 300 ps. A response is held
@@ -98,9 +177,24 @@ reads, which holds when it is reset with the core.
 Resets
 ======
 
-Each domain has its own reset pin, ``rst_n`` for the core and ``ctl_rst_n`` for the control port. Both are active low
-and may be asserted and released asynchronously, since the block synchronizes the release. Each must be held low for
-at least its minimum length (interface specification, section 6) with ``clk`` running and ``ctl_clk_en`` toggling.
+Each domain has its own reset pin, ``rst_n`` for the core and ``ctl_rst_n`` for the control port. Both may be
+asserted and released asynchronously, since the block synchronizes the release. Each must be held low for at least
+its minimum length with ``clk`` running and ``ctl_clk_en`` toggling. The reset pins are given in the following table,
+with the minimum lengths of the interface specification, section 6.
+
+=============  =========  ======  =====================  ==============================  =========================
+Pin            Domain     Active  Minimum low time       Synchronizer                    In test mode
+=============  =========  ======  =====================  ==============================  =========================
+``rst_n``      Core       Low     4 core cycles          Two flops on ``clk``,           Bypasses the synchronizer
+                                  (3.4 ns)               asserted at once, released      and drives the core's
+                                                         after two edges                 synchronous resets
+``ctl_rst_n``  Control    Low     4 control cycles       Two flops on ``ctl_clk``,       Bypasses the synchronizer
+                                  (8 core cycles)        asserted at once, released      and drives the control
+                                                         after two edges                 registers' resets
+=============  =========  ======  =====================  ==============================  =========================
+
+The constraints bound the path from each reset pin to its synchronizer to one core period, 851 ps, without clock
+latency. The reset pins are not timed against a clock. In scan shift the tester holds both high (section 8).
 
 Both ends of an AXI4 interface are reset together. The following table gives the reset of each partner.
 
@@ -118,19 +212,14 @@ Requests, responses and reads in flight at a core reset are lost, so their partn
 alone leaves the control registers as they are. A control reset alone leaves translation running, and the control
 port accepts no transfer for two control cycles after ``ctl_rst_n`` rises. Commands already written are carried out.
 
-In test mode the reset pins act directly on the registers, so the tester holds them static during scan shift.
-
 Power
 =====
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. They
-are fed from the M9 straps of the block's own mesh, which run north to south. The straps of each rail are 1.6 um
-wide on a 12.5 um pitch, with ``VDD`` centred at x = 5.68 + 12.5 k um and ``VSS`` at x = 3.08 + 12.5 k um.
-
-The block's static drop limit is 3% on each rail, 21 mV at the typical supply, counted from the bump pads. The drop
-in the bumps and the package is the chip's. The analysis adds 2.5 mW for each ``fakeram_256x64`` and 0.4 mW for each
-``fakeram7_64x28``, 85.8 mW for the 36 macros. A bump array of another pitch, pad size or rail pattern changes the
-block's drop, and the block's grid must then be analysed again.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V typical and 0.63 V at the slow corner. Both
+rails are fed from the bumps through the M9 straps of the block's own mesh, which are its supply pins. The workload
+run drew 251 mW at the typical corner in both revisions (r21, r22), of which the 36 macros took 205 mW. The analysis
+adds 2.5 mW for each ``fakeram_256x64`` and 0.4 mW for each ``fakeram7_64x28`` to the macros' Liberty power, 85.8 mW
+for the 36 macros, so the power and the drop are estimates.
 
 Bump array
 ----------
@@ -148,60 +237,106 @@ A         VSS     28     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 4 with j = 0 to 4
 B         VSS     22     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 4 with j = 1 to 4, and i = 5 with j = 1, 2
 ========  ======  =====  ===========================  ======================================================
 
-In revision B the VSS row at y 22.5 um straddles the south edge and serves the neighbour. Revision B's grid adds M9
-straps at half pitch from its core edge to y 85 um, so each pad in that band lies over three straps of its rail
-rather than two (design plan, section 12.3).
+In revision B the VSS row at y 22.5 um straddles the south edge and serves the neighbour, so the south band is fed
+from the VSS row at y 72.5 um (design plan, section 12.3).
 
 The x positions put the centre lines of two straps of the pad's own rail under every pad, 12.5 um apart. Sign-off
-feeds each pad at points every 2 um along both straps over the pad's full height, so each pad must be joined to both
-straps along its whole length.
+feeds each pad at points every 2 um along every strap of its rail under the pad, over the pad's full height. Each
+pad must therefore be joined to every such strap along its whole length.
+
+Supply straps
+-------------
+
+The M9 straps of both rails run north to south, 1.6 um wide on a 12.5 um pitch for each rail. Their positions in the
+common frame and the feed points that sign-off used are given in the following table, with k counting from 0.
+
+====================================  ====================================  ====================================
+Item                                  Revision A (r17, r21)                 Revision B (r20, r22)
+====================================  ====================================  ====================================
+``VDD`` supply pin straps, centre x   5.68 + 12.5 k, k = 0 to 24            Same
+``VSS`` supply pin straps, centre x   3.08 + 12.5 k, k = 0 to 24            Same
+Extent of the supply pin straps, y    1.07 to 238.69, or to 159.00 where    22.13 to 238.69, or to 159.00 where
+                                      x exceeds 229                         x exceeds 229
+Straps added at half pitch, centre x  None                                  ``VDD`` 11.93 + 12.5 k and ``VSS``
+                                                                            9.33 + 12.5 k, k = 0 to 23
+Extent of the added straps, y                                               22.13 to 85.00
+Feed points, ``VDD`` and ``VSS``      352 and 448                           400 and 400
+====================================  ====================================  ====================================
+
+The straps added in revision B carry the south band's current from the pads above it. Each pad in that band
+therefore lies over three straps of its rail rather than two, and must be joined to all three. In the DEF of r20 the
+added straps are grid wires of their nets, not shapes of the supply pins. Below M9 the block's mesh reaches down to
+the cell rails on M1 and M2 (design plan, section 9), so the chip's grid need provide nothing inside the outline
+beyond the pads and their joins to M9.
+
+Static drop
+-----------
+
+The static drop limit is 3% on each rail, 21 mV at the typical supply. Sign-off measures the block's drop with ideal
+sources at the feed points of section 5.2, so the figures include the block's own M9 mesh and everything below it,
+but not the bumps, the package or the chip's grid. The drop that each revision uses, and what remains of the 3% for
+the path outside the block, are given in the following table.
+
+========  ======  ======================  ======================  ===================================
+Revision  Rail    Drop in the block       Left for the chip       Worst point
+========  ======  ======================  ======================  ===================================
+A (r21)   VDD     2.65% (18.5 mV)         0.35% (2.5 mV)          Replacement array of bank 1
+A (r21)   VSS     1.99% (14.0 mV)         1.01% (7.0 mV)          Replacement array of bank 0
+B (r22)   VDD     1.55% (10.9 mV)         1.45% (10.1 mV)         Replacement array of bank 1
+B (r22)   VSS     2.14% (15.0 mV)         0.86% (6.0 mV)          Replacement array of bank 0
+========  ======  ======================  ======================  ===================================
+
+The least margin is revision A's on ``VDD``. A bump array of another pitch, pad size or rail pattern changes the
+block's drop, and the block's grid must then be analysed again.
 
 Pin edges
 =========
 
-The pins of each interface stand on one edge, as the following table gives them. Pins on the north and south edges
-are on M5, and pins on the west edge and the notch's west edge are on M4.
+The pins of each interface stand on one edge, as the following table gives them from the final DEFs of r17 and r20.
+Positions are pin centres in the common frame. Every signal pin is 0.024 um wide and 0.084 um deep and touches its
+edge, except the response pins, which stand 0.12 um inside the notch's edges because the router treats the notch as
+an obstruction.
 
-============================  ======  ==========================  ================================================
-Interface                     Pins    Edge                        Span (um)
-============================  ======  ==========================  ================================================
-AXI4 read (``mem_``)          332     West                        y 24 to 228
-Requests (``req_``)           220     South                       x 2 to 306, 12 pins grouped at x 147.4 to 160.6
-Responses 0 and 1 (``rsp_``)  104     Notch, south edge           y 160, x 232 to 307
-Responses 2 and 3 (``rsp_``)  104     Notch, west edge            x 231, y 161 to 239
-AXI4-Lite (``csr_``)          107     North                       x 2 to 229
-Clock, resets, test           38      North                       x 2 to 229
-============================  ======  ==========================  ================================================
+============================  ====  =====  =================  ==========================  =========================
+Interface                     Pins  Layer  Edge               Revision A (um)             Revision B (um)
+============================  ====  =====  =================  ==========================  =========================
+AXI4 read (``mem_``)          332   M4     West               x 0.04, y 24.0 to 227.9     Same
+Requests (``req_``), grouped  12    M5     South              y 0.04, x 147.4 to 160.6    y 21.04, x 147.4 to 160.6
+Requests (``req_``), others   208   M5     South              y 0.04, x 139.4 to 232.3    y 21.04, x 139.4 to 232.3
+Responses 0 and 1 (``rsp_``)  104   M5     Notch, south edge  y 159.84, x 232.4 to 306.6  Same
+Responses 2 and 3 (``rsp_``)  104   M4     Notch, west edge   x 230.84, y 161.4 to 238.6  Same
+AXI4-Lite (``csr_``)          107   M5     North              y 239.96, x 216.6 to 229.0  Same
+Clock, resets, test           38    M5     North              y 239.96, x 2.1 to 225.9    Same
+``VDD``, ``VSS``              2     M9     Whole block        Section 5.2                 Section 5.2
+============================  ====  =====  =================  ==========================  =========================
 
-In revision B the south edge moves north by 21 um, and the south pins move with it in the same order and at the same
-x. The west, north and notch pins of revision B are identical to those of revision A, and no pin of those edges lies
-below y 24.
+The grouped request pins are ``req_valid[p]``, ``req_page[p*36]`` and ``req_ready[p]`` of the four ports, in that
+order for each port from port 0 at x 147.42 um, on a 1.2 um pitch. The other request pins lie on both sides of them.
+The south pins of revision B keep their x, layer, shape and order, and the pin comparison found every other pin
+identical in both revisions (r20). The clock, reset and test pins stand at the following positions on the north
+edge.
 
-Hand-off views
-==============
-
-The hand-off views are not built yet. They will be written from each revision's final database into
-``build/``, and are build products that are not kept in the repository. The planned views are listed below.
-
-========  ===================================  ====================================================================
-View      File                                 Content
-========  ===================================  ====================================================================
-GDS       ``iommu.gds``                        Layout with the standard cells and macros merged
-LEF       ``iommu.lef``                        Abstract with the L outline, pins and obstructions
-Liberty   ``iommu_slow.lib``,                  Timing model at the slow and fast corners, each written alone, from
-          ``iommu_fast.lib``                   the functional constraints without the driving cells
-Netlist   ``iommu.v``                          Routed netlist without the physical-only cells
-SPEF      ``iommu.spef``                       Parasitics of the routed block, from the kit's one set of rules
-SDC       ``iommu_func.sdc``,                  Constraints of the functional and scan shift modes
-          ``iommu_shift.sdc``
-========  ===================================  ====================================================================
+===========================  ================
+Pin                          x (um)
+===========================  ================
+``rst_n``                    127.12
+``ctl_rst_n``                130.28
+``clk``                      130.57
+``test_mode``                143.34
+``scan_out[0]`` to ``[15]``  149.29 to 153.04
+``ctl_clk_en``               220.04
+``scan_in[0]``               225.61
+``scan_en``                  225.90
+``scan_in[1]`` to ``[15]``   2.12 to 3.47
+===========================  ================
 
 Timing budgets at the boundary
 ==============================
 
-The block is timed with every input driven by a BUFx4 and every output loaded with 10 fF. The budgets in the
-following table are the time that the chip may take outside the block, counted from the mean clock arrival at the
-block's registers. The least input delay is 0 ps everywhere, so an input may change no earlier than that arrival.
+The budgets in the following table are the time that the chip may take outside the block, counted from the mean
+clock arrival at the block's registers. The constraints express that arrival with a reference pin
+(``at_mean_arrival``), the register clock pin of the port's clock whose arrival, over all corners, lies nearest the
+mean of the clock's register pins.
 
 ===============================  ========  ===========  ===========  ===============================================
 Interface                        Clock     Input (ps)   Output (ps)  Note
@@ -214,4 +349,207 @@ AXI4-Lite (``csr_``)             ctl_clk   850          850          Against the
 Every port in scan shift         clk       3,000        3,000        10 ns tester clock
 ===============================  ========  ===========  ===========  ===============================================
 
-A stronger load or a weaker driver than these uses part of the budget. The reset pins are not timed against a clock.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF in both modes. A stronger load
+or a weaker driver than these uses part of the budget. The least input and output delays are 0 ps everywhere, so an
+input may change no earlier than the mean clock arrival, and an output changes no earlier than that arrival either.
+The partner's hold time and the skew between the partner and the block must therefore be covered outside the block.
+
+Test pins and scan chains
+=========================
+
+The block has 16 scan chains, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n. The flops were swapped
+for scan flops after the floorplan and stitched by location after the first global placement (design plan, section
+6.4). The four flops of the reset synchronizers are the only flops outside the chains. The scan check of the routed
+layouts of r17 and r20 found the chains given in the following table, with the same order in both revisions.
+
+================  ======  ==========  ============================
+Chains            Count   Flops each  ``scan_out`` against
+                                      ``scan_in``
+================  ======  ==========  ============================
+0 to 6            7       1,187       Inverted
+7 to 15           9       1,186       Not inverted
+All               16      18,983
+================  ======  ==========  ============================
+
+The scan flops (SDFH) have only an inverted output, so every flop inverts the bit it passes on. The inverters on the
+links come in pairs in every chain, so a chain inverts exactly when its length is odd. The test program must take
+this polarity into account for each flop as well.
+
+Shift runs on ``clk`` with a 10 ns tester clock, and a pattern load takes 1,187 cycles, 11.9 us. The control
+registers shift on the same tree through the open clock gate, so the chains need no lockup latches. Sign-off met
+setup in scan shift by 3.83 ns (r21) and 3.84 ns (r22) at the slow corner, and hold by 6.3 ps and 6.5 ps at the fast
+corner. The scan shift simulation of each routed netlist shifted all 16 chains and passed (r17, r20). During shift
+the tester must hold the following pins:
+
+* ``test_mode`` and ``scan_en`` at 1.
+* ``rst_n`` and ``ctl_rst_n`` at 1, since in test mode they would act directly on every synchronous reset.
+* ``clk`` at the tester clock of at most 100 MHz. ``ctl_clk_en`` is ignored.
+
+The shift simulation held every other input at 0. Revision B keeps the netlist, and with it the chains, of revision
+A, and sign-off's frozen check found no change of ports or logic (r22).
+
+Known weaknesses and estimates
+==============================
+
+The following figures and checks carry caveats that the chip's integration must allow for.
+
+* The SRAMs are the kit's fakeram macros, which have a LEF abstract and typical-only timing views but no layout, so
+  DRC and the wire trace took them as their LEF pins (r21, r22). The project wrote their behavioural models. Paths
+  through an SRAM and the clock figures at the SRAM pins are estimates, with the SRAM delays derated by 10%, twice
+  the standard cells' derate. The block's worst hold path ends on SRAM write data (+6.3 ps in r21, +6.5 ps in r22).
+* Power and drop are estimates. They rest on the assumed macro powers of section 5 and on activity from a run
+  without cell delays, which leaves glitch power out.
+* One set of extraction rules serves the slow and the fast corner, so the wire capacitance is the same at both
+  (r21, r22).
+* Revision A's setup margin of section 3 is small, and it moved by about 10 ps between runs with small netlist
+  changes.
+* The layout tool times the request handshake about 35 ps worse than sign-off, so the flow's own slack check times
+  the routed design in OpenROAD as sign-off does.
+* The DRC deck ran on 149 of 744 windows in revision A (r21) and 137 of 682 in revision B (r22). The 179,892
+  markers of 15 rules in revision A and the 166,298 of 16 rules in revision B lie in rules that stock blocks also
+  break, and were not judged.
+* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
+* Sign-off's equivalence checks compare the routed netlists with ``scan_en`` at 0 and leave the scan outputs out
+  (r21, r22). The scan shift simulation covers the chains. One of 59,902 compare points against the RTL rests on
+  20,000 random cycles rather than a proof.
+* The constraints time functional mode and scan shift only. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has
+  no constraints of its own.
+* The timing models cover functional mode only, and read hold on ``ctl_clk_en`` up to 7.5 ps optimistic (section 11).
+  They were checked against the block alone, not against flat timing of a chip.
+
+Hand-off views
+==============
+
+``make views`` writes the views of each revision from its final routed database, revision A's into
+``build/iommu/views`` and revision B's into ``build/iommu_b/views``. They are build products and are not kept in the
+repository. ``make signoff`` builds them after the sign-off of both revisions, and the release record names the run
+that made them. The views are given in the following table.
+
+==========  ==================================  =========================================  =====================
+View        File                                Content                                    Corner and mode
+==========  ==================================  =========================================  =====================
+GDS         ``iommu.gds``                       The merged layout that sign-off checked    All
+LEF         ``iommu.lef``                       Abstract with the outline, pins and        All
+                                                obstructions (section 10.1)
+Liberty     ``iommu_ss.lib``,                   Timing model, each corner written in a     SS, TT, FF;
+            ``iommu_tt.lib``,                   session of its own from the functional     functional mode
+            ``iommu_ff.lib``                    constraints without the driving cells
+Netlist     ``iommu.v``                         Routed netlist without supply pins and     Simulation
+                                                without fill, tap and decap cells
+Netlist     ``iommu_pg.v``                      Routed netlist with ``VDD`` and ``VSS``    Physical checks
+                                                and every physical cell
+SPEF        ``iommu_SS.spef``,                  Parasitics of the routed block, extracted  SS, TT, FF
+            ``iommu_TT.spef``,                  with the kit's rules and via resistances
+            ``iommu_FF.spef``
+SDC         ``iommu_func.sdc``,                 The constraints as sign-off reads them     Functional, scan
+            ``iommu_shift.sdc``                                                            shift
+SDC         ``iommu_func.written.sdc``,         The same constraints written back with     Functional, scan
+            ``iommu_shift.written.sdc``         every budget's reference register named    shift
+SDC         ``iommu_model.sdc``                 The functional constraints less the        Functional
+                                                drivers, for the timing models
+==========  ==================================  =========================================  =====================
+
+The kit has one set of extraction rules, and sign-off extracted every corner with it, so the three SPEF files are
+one file under three names. The constraints as sign-off reads them source sign-off's helper for the mean clock
+arrival (section 7). The written copies name the reference register that the helper chose at the slow corner and
+need no helper. No model is written for scan shift, whose timing is the block's own (section 8).
+
+Abstract
+--------
+
+The abstract is written by the layout tool and then given the block's own outline. Its size, origin and
+obstructions for each revision are given in the following table.
+
+==========================  ==========================================  ==========================================
+Item                        Revision A                                  Revision B
+==========================  ==========================================  ==========================================
+SIZE                        308 BY 240                                  308 BY 219
+ORIGIN and FOREIGN offset   0 0                                         0 -21
+Obstructions, M1 to M9      (0, 0) to (308, 160) and                    (0, 21) to (308, 160) and
+                            (0, 160) to (231, 240)                      (0, 160) to (231, 240)
+Signal pins                 905, on M4 (west edges) and M5 (north and   Same, the south pins 21 um higher
+                            south edges)
+Supply pins                 ``VDD`` and ``VSS``, the M9 straps of       Same, from y 22.13
+                            section 5.2
+==========================  ==========================================  ==========================================
+
+The obstructions cover the L alone, so the notch is free for the ordering block. The pad layer above M9 is not
+obstructed, since the chip's bump pads land on the supply straps from above. The obstruction and pin coordinates are
+in the common frame of section 1.1, and the ORIGIN of revision B moves them so that its placement point is its own
+south-west corner.
+
+Using the timing models
+-----------------------
+
+The models were checked against the routed block as section 11 describes, and hold to it within the figures given
+there when the chip uses them as follows:
+
+* The clock is propagated. The models carry the block's clock insertion as clock tree arcs of ``clk``, which count
+  only under a propagated clock.
+* The block's instance is derated as a cell, ``set_timing_derate -early 0.95 -late 1.05 -cell_delay``. The
+  models' delay arcs carry no derate, while their setup and hold checks include it. Without the derate the
+  clock-to-output arcs read up to 22 ps optimistic for setup and 18 ps for hold (revision A, slow corner, r23).
+* The control port is timed against ``clk`` with two core cycles for setup and none for hold, as the control clock
+  has no pin. This reads the control port's inputs up to 25 ps pessimistic.
+* The chip's own drivers and loads are given at the pins. The models contain no driver.
+* The partner registers of each interface are clocked at the block's reference latency, which the following table
+  gives for each revision. Late latencies apply to setup launch and capture, early ones to hold.
+
+==========  ======  ====================  ====================  ====================  ====================
+Revision    Corner  ``clk`` late (ps)     ``clk`` early (ps)    ``ctl_clk`` late      ``ctl_clk`` early
+                                                                (ps)                  (ps)
+==========  ======  ====================  ====================  ====================  ====================
+A           SS      266.1                 230.0                 269.8                 234.5
+A           TT      206.3                 178.9                 210.4                 183.2
+A           FF      173.5                 151.3                 177.5                 155.6
+B           SS      265.8                 230.1                 269.7                 234.4
+B           TT      206.2                 178.8                 210.3                 183.1
+B           FF      173.4                 151.2                 177.8                 155.1
+==========  ======  ====================  ====================  ====================  ====================
+
+These latencies are the arrivals at the budgets' reference register with the block's derates, so they lie above and
+below the mean insertion delays of section 2.4.
+
+Timing model accuracy
+=====================
+
+``scripts/port_timing.tcl`` times every interface of each revision at each corner twice, in sessions of their own.
+The routed block is timed from its netlist and SPEF under the functional constraints as sign-off reads them. The
+model is timed in a wrapper with the same clock, uncertainty, drivers, loads and budgets, used as section 10.2 asks.
+For every interface and check the worst path of each is compared, and the error is the model's slack less the
+block's, positive where the model is optimistic. The full tables of arrival, required time and slack are in run
+record r23. The largest errors over the three corners are given in the following table, and both revisions agree
+within 0.4 ps.
+
+===================  ==========================  ==========================
+Interface            Setup error (ps)            Hold error (ps)
+===================  ==========================  ==========================
+Request inputs       -0.4 to +0.1                0.0 to +0.2
+``req_ready``        -0.4 to 0.0                 +0.1 to +0.3
+``rsp_ready``        -6.0 to +2.0                0.0 to +0.1
+Response outputs     -5.7 to -3.5                -0.1 to +0.1
+AXI4 read inputs     -3.8 to -0.6                -3.7 to +0.2
+AXI4 read outputs    -5.4 to -3.5                -0.1 to 0.0
+AXI4-Lite inputs     -25.0 to -16.6              -21.4 to -12.5
+AXI4-Lite outputs    +0.2                        0.0 to +0.1
+``ctl_clk_en``       -5.7 to -4.1                +5.6 to +7.5
+===================  ==========================  ==========================
+
+The models are optimistic by at most 2.0 ps for setup and 7.5 ps for hold. The hold error lies on ``ctl_clk_en``
+alone, so the chip must keep 8 ps of hold margin on that pin beyond what the models show, or time the pin flat with
+the netlist and SPEF. The pessimism on the AXI4-Lite inputs comes from timing the control port against ``clk``.
+
+Views read by the chip's tools
+------------------------------
+
+``scripts/read_views.tcl`` reads each revision's abstract with the kit's technology LEF and its three models into
+OpenROAD, links a chip that holds the block as its one instance, places it as a hard macro at (20, 20) um and times
+through each model. It holds the abstract's size against the outline, the supply pins, the obstruction layers, the
+905 signal pins against the netlist's ports and against each model's pins, and the placed outline against the
+placement point, and it passes for both revisions (r23). The netlist without supply pins and the SPEF are read into
+OpenSTA by the port timing. Every net with a load carries parasitics there. The 513 drivers without any are outputs
+that drive nothing, mostly the unused carry outputs of full adders.
+
+The following were not tried: routing a chip to the block's pins, flat timing of a chip with the netlist and SPEF,
+a chip-level merge or DRC of the GDS, an LVS with ``iommu_pg.v`` (ASAP7 has no LVS deck), and simulation of
+``iommu.v``.
