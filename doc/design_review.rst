@@ -121,9 +121,9 @@ R21    Six VSS pads of the bump row     serious   M9 straps at half pitch from t
        pad. Sign-off read 3.34% on
        VSS.
 R22    An abstract of revision B        serious   The integration notes give the      Pin comparison in the common
-       written in the common frame                abstract of revision B its origin   frame. The abstract itself is a
-       claims the neighbour's strip               at its south-west corner (LEF       hand-off view still to be built.
-       (SIZE 308 BY 240), or, placed              ORIGIN 0 -21), placed 21 um
+       written in the common frame                abstract of revision B its origin   frame. The abstract is read
+       claims the neighbour's strip               at its south-west corner (LEF       into OpenROAD and placed at a
+       (SIZE 308 BY 240), or, placed              ORIGIN 0 -21), placed 21 um         chip point (r23).
        21 um higher, puts every pin               higher than revision A's.
        21 um off.
 R23    The plan said revision A         minor     The plan states the region's true   Floorplan check of both
@@ -190,8 +190,8 @@ R19    Sign-off's frozen check passes against revision A's final DEF, the pin co
 R20    With the band freed and improved, the S1 input paths keep revision A's slack, and revision B's worst
        setup slack is +13.3 ps at the slow corner (r18, r20).
 R21    Sign-off's drop in revision B is 1.55% on VDD and 2.14% on VSS (r19, r20).
-R22    The integration notes give the common frame and revision B's abstract origin. The abstract itself is
-       not built yet.
+R22    Revision B's abstract has SIZE 308 BY 219, ORIGIN 0 -21 and its obstructions over its own outline,
+       and read into OpenROAD and placed at a chip point it lands with its south-west corner there (r23).
 R23    The plan gives the region's extent, the 512 cells above it and the measured share of moved cells.
 R24    The plan gives the distances of both revisions, and sign-off times the handshake at +15.2 ps in
        revision B.

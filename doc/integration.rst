@@ -12,7 +12,7 @@ is an L, a bounding box of 308 x 240 um whose northeast corner of 77 x 80 um is 
 block. Revision B is the same block less a full-width strip of 21 um along the south edge, which is given to the
 root-port block. Both revisions have the same netlist, macros and pins, except that the south pins of revision B
 move north with its edge. Revision A passed the whole sign-off in run r21 and revision B in run r22, on the layouts
-of runs r17 and r20.
+of runs r17 and r20, and both passed again at the release bars in the release run r24 (release 1.0, commit fbf5320).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
 Karonga-IOMMU design plan, whose section 12 describes revision B. Both outlines are fixed, since the RTL is frozen.
@@ -422,8 +422,8 @@ Hand-off views
 
 ``make views`` writes the views of each revision from its final routed database, revision A's into
 ``build/iommu/views`` and revision B's into ``build/iommu_b/views``. They are build products and are not kept in the
-repository. ``make signoff`` builds them after the sign-off of both revisions, and the release record names the run
-that made them. The views are given in the following table.
+repository. ``make signoff`` builds them after the sign-off of both revisions, as it did in the release run r24.
+The views are given in the following table.
 
 ==========  ==================================  =========================================  =====================
 View        File                                Content                                    Corner and mode

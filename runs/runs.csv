@@ -22,3 +22,4 @@ r20_revision_b_signoff,2026-12-24,005fbe2,signoff,13.3,0.0,6.5,0,0,39288,64.0,wh
 r21_revision_a_signoff,2026-12-25,fcac2d3,signoff,3.8,0.0,6.3,0,0,39307,57.8,whole sign-off PASS iommu-a again with the bench's own rate traffic (random rate 1747)
 r22_revision_b_signoff,2026-12-25,fcac2d3,signoff,13.3,0.0,6.5,0,0,39288,64.0,whole sign-off PASS iommu-b again with the bench's own rate traffic (random rate 1747)
 r23_views,2026-12-25,3f60cee,views,,,,,,,,hand-off views of both revisions; timing models within +2.0 ps setup and +7.5 ps hold (ctl_clk_en) of the routed blocks
+r24_release,2026-12-25,fbf5320,signoff,3.8,0.0,6.3,0,0,39307,57.8,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean clone; SIGNOFF PASS iommu-a and iommu-b (B setup +13.3 ps hold +6.5 ps) at the release bars; own scripts and views pass
