@@ -450,9 +450,9 @@ SDC         ``iommu_model.sdc``                 The functional constraints less 
 ==========  ==================================  =========================================  =====================
 
 The kit has one set of extraction rules, and sign-off extracted every corner with it, so the three SPEF files are
-one file under three names. The constraints as sign-off reads them source sign-off's helper for the mean clock
-arrival (section 7). The written copies name the reference register that the helper chose at the slow corner and
-need no helper. No model is written for scan shift, whose timing is the block's own (section 8).
+one file under three names. The constraints as sign-off reads them source sign-off's SDC procedures for the mean
+clock arrival (section 7). The written copies name the reference register that those procedures chose at the slow
+corner and can be read without them. No model is written for scan shift, whose timing is the block's own (section 8).
 
 Abstract
 --------

@@ -55,7 +55,7 @@ if {$view_step eq "physical"} {
   # Written constraints
   # ----------------------------------------------------------------------------
   # The port budgets resolve to this layout's reference registers at the slow
-  # corner, so the written file needs no helper.
+  # corner, so the written file reads without sign-off's SDC procedures.
   set sdc [flow_env VIEW_SDC]
   view_constraints $sdc
   write_sdc -digits 6 $view_dir/[file rootname [file tail $sdc]].written.sdc
