@@ -40,7 +40,8 @@ B           ``signoff/iommu_b.toml``    SIGNOFF PASS iommu-b: 30 passed; not    
                                         applicable: antenna, rebuilt, levels, faults
 ==========  ==========================  =============================================  ===========
 
-The main figures equal those of the earlier sign-off runs r21 and r22: setup +3.8 ps and +13.3 ps at the slow corner,
+Run again by itself on each revision after ``make signoff`` had ended, ``signoff run --release`` gave the same last
+lines, in 49 and 43 minutes. The main figures equal those of the earlier sign-off runs r21 and r22: setup +3.8 ps and +13.3 ps at the slow corner,
 hold +6.3 ps and +6.5 ps at the fast corner, drop 2.65% and 2.14%, and die areas of 73,920 and 67,452 um2. The README
 compares them with the specification's targets.
 

@@ -67,6 +67,19 @@ Mutants, coverage                   29 of 30, 19 of     same
                                     20; 99.6%, 99.4%
 ==================================  ==================  ==================
 
+Standalone release runs
+=======================
+
+After ``make signoff`` had ended, the release bars were run once more on each revision by itself, in the same
+checkout and on the same build, each with a folder of its own::
+
+   signoff run signoff/iommu.toml --release -j 4 --out build/signoff/release-a      (49 min)
+   SIGNOFF PASS iommu-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/iommu_b.toml --release -j 4 --out build/signoff/release-b    (43 min)
+   SIGNOFF PASS iommu-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both passed the record check, and their figures equal those of the runs inside ``make signoff``.
+
 Own scripts
 ===========
 

@@ -52,7 +52,7 @@ both revisions in `runs/signoff.csv` (written by `signoff run --record`). The re
 ## Status
 
 Both revisions are signed off at the release bars: `signoff run --release` ended with `SIGNOFF PASS iommu-a` and
-`SIGNOFF PASS iommu-b` in r24. RTL freeze is declared at commit 6b44267, the last change to the RTL.
+`SIGNOFF PASS iommu-b` in r24, both inside `make signoff` and when run again by itself on each revision. RTL freeze is declared at commit 6b44267, the last change to the RTL.
 
 | Item | State |
 |---|---|
