@@ -268,7 +268,7 @@ The register map is as follows.
 =======  ==================  ======  ===========================================================
 Offset   Name                Access  Fields
 =======  ==================  ======  ===========================================================
-0x000    ``ID``              RO      [7:0] number of walkers, [15:8] 0x01 (version)
+0x000    ``ID``              RO      [7:0] number of walkers, [15:8] version (0x02)
 0x004    ``STATUS``          RO      [0] core ready, [1] invalidation busy, [2] context write busy
 0x010    ``INV_DOMAIN``      RW      [15:0] domain for page and domain invalidation
 0x014    ``INV_PAGE_LO``     RW      [31:0] page bits [31:0] for page invalidation
@@ -280,7 +280,8 @@ Offset   Name                Access  Fields
 0x02C    ``CTX_BASE_HI``     RW      [3:0] table base bits [35:32], [12:8] log2 groups
 0x030    ``CTX_CMD``         WO      Any write with ``wstrb[0]`` set writes the staged context
 0x040    ``FAULT_STATUS``    RO      [4:0] records held (0 to 16), [15:8] overflow count
-0x044    ``FAULT_INFO``      RO      Head record: [1:0] status, [3:2] port, [15:8] tag, [23:16] stream, [31] present
+0x044    ``FAULT_INFO``      RO      Head record: [1:0] status, [3:2] port, [4] write (version 0x02 on), [15:8] tag,
+                                     [23:16] stream, [31] present
 0x048    ``FAULT_PAGE_LO``   RO      Head record: page bits [31:0]
 0x04C    ``FAULT_PAGE_HI``   RO      Head record: [3:0] page bits [35:32], [31:16] domain
 0x050    ``FAULT_CMD``       WO      [0] remove the head record, [1] clear the overflow count
@@ -302,11 +303,16 @@ Fault log
 ---------
 
 Every response with a status other than 0 writes one record into a 16-entry queue in the core. A record holds the
-status, the port, the tag, the stream, the domain (0 when the context is invalid) and the page. Records are written
+status, the port, the tag, the stream, the domain (0 when the context is invalid), the page and the access type of
+the request (1 for a write, 0 for a read). Each request writes its own record, including every request that was
+merged onto one walk, so records of one walk can differ in port, tag and access type. Records are written
 in the order in which their responses are decided: hit-path responses four cycles after acceptance, in bank order,
 then a walk response as it is queued at its response port. When the queue is full, a record is dropped and the
 overflow count is incremented, saturating at 255. ``FAULT_CMD[0]`` removes the head record, exactly once for each
 write. Records survive a control reset, and are cleared by a core reset.
+
+The access type is reported from version 0x02 of the block, which ``ID[15:8]`` gives. Version 0x01 (release 1.0)
+holds no access type, and its ``FAULT_INFO[4]`` reads 0.
 
 Invalidation and context writes
 ===============================
