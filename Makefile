@@ -12,6 +12,7 @@ include flow/scan.mk
 include flow/power.mk
 include model/model.mk
 include eco/eco.mk
+include eco/eco1.mk
 include formal/formal.mk
 include flow/views.mk
 

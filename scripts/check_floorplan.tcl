@@ -55,11 +55,11 @@ set content [expr {$cell_area + $macro_area}]
 set utilization [expr {100.0 * $content / $core_area}]
 
 # The targets count the placed design, before the clock tree and the
-# repairs add about 2% of cells. Revision B has no placement of its own, so
-# revision A's placed content, read by this check on revision A's placed
-# database, is counted over revision B's core, and the routed share is
-# printed beside it.
-if {$revision eq "b"} {
+# repairs add about 2% of cells. Revision B and the ECOs have no placement
+# of their own, so revision A's placed content, read by this check on
+# revision A's placed database, plus the ECO's own cells, is counted over
+# the revision's core, and the routed share is printed beside it.
+if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
   set placed_content [flow_env PLACED_CONTENT_UM2]
   set placed_utilization [expr {100.0 * $placed_content / $core_area}]
   result utilization [expr {$placed_utilization <= $utilization_target}] \
