@@ -1,13 +1,17 @@
 # ==============================================================================
 # views.mk : hand-off views of both revisions and their port timing
 # ==============================================================================
-# Included by the top-level Makefile after eco/eco.mk. Each revision's views
-# are written from its final routed database into its own views/ folder.
+# Included by the top-level Makefile after eco/eco1.mk. Each revision's views
+# are written from its final routed database into its own views/ folder. The
+# delivered design is ECO 1 on both revisions; VIEWS_A_DIR=build/iommu and
+# VIEWS_B_DIR=build/iommu_b give release 1.0's views.
 
 SHIFT_SDC      ?= constraints/iommu_shift.sdc
 VIEW_CORNERS   ?= SS TT FF
 VIEW_THREADS   ?= 4
 STA            ?= sta
+VIEWS_A_DIR    ?= $(ECO1_A_DIR)
+VIEWS_B_DIR    ?= $(ECO1_B_DIR)
 
 .PHONY: views views_a views_b port_table_case read_views_case
 
@@ -15,11 +19,11 @@ views: views_a views_b
 
 views_a views_b view_model: THREADS = $(VIEW_THREADS)
 
-views_a: $(BUILD_DIR)/6_final.gds
-	$(call build_views,$(BUILD_DIR),A,308 240)
+views_a: $(VIEWS_A_DIR)/6_final.gds
+	$(call build_views,$(VIEWS_A_DIR),A,308 240)
 
-views_b: $(REVISION_B_DIR)/6_final.gds
-	$(call build_views,$(REVISION_B_DIR),B,308 219)
+views_b: $(VIEWS_B_DIR)/6_final.gds
+	$(call build_views,$(VIEWS_B_DIR),B,308 219)
 
 # $(call build_views,FOLDER,REVISION,OUTLINE)
 define build_views
@@ -66,21 +70,23 @@ view_model:
 # Port timing of the model against the routed block
 # ------------------------------------------------------------------------------
 # Each corner's block and model are timed in sessions of their own, the
-# corners side by side.
+# corners side by side and sharing VIEW_THREADS between them.
+PORT_THREADS = $(shell echo $$(( $(VIEW_THREADS) / $(words $(VIEW_CORNERS)) > 1 ? $(VIEW_THREADS) / $(words $(VIEW_CORNERS)) : 1 )))
+
 define port_timing
 	@rm -f $(1)/views/port_timing.tsv
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  ( export VIEW_DIR=$(abspath $(1))/views PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) \
 	      PORT_CORNER=$$corner PORT_TABLE=$(abspath $(1))/views/port_timing_$$corner.tsv; rm -f $$PORT_TABLE; \
-	    PORT_SIDE=block $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl \
+	    PORT_SIDE=block $(STA) -no_init -no_splash -threads $(PORT_THREADS) -exit scripts/port_timing.tcl \
 	      > $(1)/views/logs/port_block_$$corner.log 2>&1 && \
-	    PORT_SIDE=model $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl \
+	    PORT_SIDE=model $(STA) -no_init -no_splash -threads $(PORT_THREADS) -exit scripts/port_timing.tcl \
 	      > $(1)/views/logs/port_model_$$corner.log 2>&1 ) & done; \
 	for corner in $(VIEW_CORNERS); do wait -n || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -5 $(1)/views/logs/port_*.log; exit 1; fi
 	cat $(foreach corner,$(VIEW_CORNERS),$(1)/views/port_timing_$(corner).tsv) > $(1)/views/port_timing.tsv
 	$(PYTHON) scripts/port_table.py --revision $(2) --corners "$(VIEW_CORNERS)" $(1)/views/port_timing.tsv \
-	  > $(1)/views/port_timing.rst
+	  > $(1)/views/port_timing.rst || { cat $(1)/views/port_timing.rst; exit 1; }
 	@cat $(1)/views/port_timing.rst
 endef
 
@@ -100,10 +106,13 @@ read_views_case:
 	@grep -q '^FAIL abstract_netlist_pins' $(READ_CASE_DIR)/read_views.log
 	@echo "read_views.tcl rejects tests/cases/bad_abstract.sed"
 
-# The table must refuse a run that lost a row and one with an unparsed slack.
+# The table must refuse a run that lost a row, one with an unparsed slack and
+# a model more optimistic than the block.
 port_table_case:
 	@if $(PYTHON) scripts/port_table.py --revision A --corners "SS TT FF" tests/cases/bad_port_timing.tsv \
 	  > /dev/null 2> build/port_table_case.log; then \
 	  echo "port_table.py accepted tests/cases/bad_port_timing.tsv"; exit 1; fi
 	@grep -q 'missing' build/port_table_case.log && grep -q 'unparsed' build/port_table_case.log
+	@grep -q 'ctl_clk_en hold: 1 of 1 arcs optimistic' build/port_table_case.log
+	@grep -q 'ctl_clk_en hold: worst path +7.5 ps optimistic' build/port_table_case.log
 	@echo "port_table.py rejects tests/cases/bad_port_timing.tsv"

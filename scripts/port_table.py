@@ -4,8 +4,11 @@
 # ==============================================================================
 """Tabulate the port timing that scripts/port_timing.tcl wrote.
 
-Every interface, check and corner must have one row from the routed block and
-one from the model, with numbers; otherwise the table is not written.
+Every interface, check and corner must have one worst-path row from the routed
+block and one from the model, with numbers, and every port that the block
+times must have a slack at each edge and check from both; otherwise the table
+is not written. The model must not be optimistic: a model slack above the
+block's, on any worst path or any port, fails the run after the table.
 """
 import argparse
 import math
@@ -18,6 +21,83 @@ LABELS = {
     "csr_out": "AXI4-Lite outputs", "ctl_clk_en": "ctl_clk_en",
 }
 CHECKS = ["setup", "hold"]
+EDGES = ["rise", "fall"]
+SIDES = ["block", "model"]
+
+
+def number(text):
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(text)
+    return value
+
+
+def read_rows(path, problems):
+    """Worst-path rows (8 fields) and port rows (7 fields)."""
+    paths = {}
+    ports = {}
+    for line_number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        where = "line %d" % line_number
+        try:
+            if len(fields) == 8:
+                corner, side, interface, check, slack, arrival, required, port = fields
+                key = (corner, side, interface, check)
+                table, value = paths, tuple(number(text) for text in (slack, arrival, required)) + (port,)
+            elif len(fields) == 7:
+                corner, side, interface, check, edge, slack, port = fields
+                key = (corner, side, interface, check, edge, port)
+                table, value = ports, slack if slack in ("none", "unused") else number(slack)
+            else:
+                problems.append("%s: unparsed, %d fields" % (where, len(fields)))
+                continue
+        except ValueError:
+            problems.append("%s: unparsed number in %r" % (where, line.strip()))
+            continue
+        if side not in SIDES or interface not in INTERFACES or check not in CHECKS:
+            problems.append("%s: unparsed names in %r" % (where, line.strip()))
+        elif len(key) == 6 and edge not in EDGES:
+            problems.append("%s: unparsed edge in %r" % (where, line.strip()))
+        elif key in table:
+            problems.append("%s: %s repeated" % (where, " ".join(key)))
+        else:
+            table[key] = value
+    return paths, ports
+
+
+def port_errors(corners, ports, problems):
+    """{(corner, interface, check): [errors]} over the ports that the block times."""
+    errors = {}
+    for (corner, side, interface, check, edge, port), block in sorted(ports.items()):
+        if side != "block" or corner not in corners:
+            continue
+        model = ports.get((corner, "model", interface, check, edge, port))
+        name = "%s %s %s %s %s" % (corner, interface, port, check, edge)
+        if model is None:
+            problems.append("missing model row of %s" % name)
+        elif block == "unused" or (block == "none" and model == "none"):
+            continue
+        elif block == "none":
+            problems.append("%s: the model has an arc where the block has no path" % name)
+        elif model in ("none", "unused"):
+            problems.append("%s: the model has no arc where the block has a path" % name)
+        else:
+            errors.setdefault((corner, interface, check), []).append((model - block, port, edge))
+    for (corner, side, interface, check, edge, port) in ports:
+        if side == "model" and (corner, "block", interface, check, edge, port) not in ports:
+            problems.append("missing block row of %s %s %s %s %s" % (corner, interface, port, check, edge))
+    return errors
+
+
+def print_table(header, rows):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
 
 
 def main():
@@ -28,70 +108,81 @@ def main():
     options = parser.parse_args()
     corners = options.corners.split()
 
-    rows = {}
     problems = []
-    for number, line in enumerate(open(options.table), 1):
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != 8:
-            problems.append("line %d: unparsed, %d fields" % (number, len(fields)))
-            continue
-        corner, side, interface, check, slack, arrival, required, port = fields
-        try:
-            values = tuple(float(value) for value in (slack, arrival, required))
-            if not all(math.isfinite(value) for value in values):
-                raise ValueError
-        except ValueError:
-            problems.append("line %d: unparsed number in %r" % (number, line.strip()))
-            continue
-        key = (corner, side, interface, check)
-        if key in rows:
-            problems.append("line %d: %s repeated" % (number, " ".join(key)))
-        rows[key] = values + (port,)
-
+    paths, ports = read_rows(options.table, problems)
     for corner in corners:
         for interface in INTERFACES:
             for check in CHECKS:
-                for side in ("block", "model"):
-                    if (corner, side, interface, check) not in rows:
+                for side in SIDES:
+                    if (corner, side, interface, check) not in paths:
                         problems.append("missing %s %s %s %s" % (corner, side, interface, check))
+                    if not any(key[:4] == (corner, side, interface, check) for key in ports):
+                        problems.append("missing port rows of %s %s %s %s" % (corner, side, interface, check))
+    errors = port_errors(corners, ports, problems)
+
+    # Error is the model's slack less the block's: positive is optimistic
+    optimistic = []
+    for key, values in sorted(errors.items()):
+        bad = sorted(value for value in values if value[0] > 0)
+        if bad:
+            error, port, edge = bad[-1]
+            optimistic.append("%s %s %s: %d of %d arcs optimistic, up to %+.2f ps at %s %s" % (
+                key[0], key[1], key[2], len(bad), len(values), error, port, edge))
+    for (corner, side, interface, check), model in sorted(paths.items()):
+        block = paths.get((corner, "block", interface, check))
+        if side == "model" and block and model[0] > block[0]:
+            optimistic.append("%s %s %s: worst path %+.1f ps optimistic" % (corner, interface, check,
+                                                                          model[0] - block[0]))
     if problems:
-        for problem in problems:
+        for problem in problems + optimistic:
             print("port_table: " + problem, file=sys.stderr)
         sys.exit(1)
 
-    # Error is the model's slack less the block's: positive is optimistic
-    header = ("Interface", "Check", "Corner", "Block arr.", "Block req.", "Block slack",
-              "Model arr.", "Model req.", "Model slack", "Error")
-    table = []
-    worst = {check: [0.0, 0.0] for check in CHECKS}
-    for interface in INTERFACES:
-        for check in CHECKS:
-            for corner in corners:
-                block = rows[(corner, "block", interface, check)]
-                model = rows[(corner, "model", interface, check)]
-                error = model[0] - block[0]
-                worst[check][0] = max(worst[check][0], error)
-                worst[check][1] = min(worst[check][1], error)
-                table.append((LABELS[interface], check, corner, "%.1f" % block[1], "%.1f" % block[2],
-                              "%.1f" % block[0], "%.1f" % model[1], "%.1f" % model[2], "%.1f" % model[0],
-                              "%+.1f" % error))
-    widths = [max(len(str(row[i])) for row in table + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     print(".. Written by scripts/port_table.py from the port timing of make views")
     print()
     print("Revision %s, worst port path of each interface and check (ps). Arrival and required times of the block "
           "are at its registers, those of the model at its pins. Error is the model's slack less the block's, "
           "positive where the model is optimistic." % options.revision)
     print()
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in table:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
+    rows = []
+    for interface in INTERFACES:
+        for check in CHECKS:
+            for corner in corners:
+                block = paths[(corner, "block", interface, check)]
+                model = paths[(corner, "model", interface, check)]
+                rows.append((LABELS[interface], check, corner, "%.1f" % block[1], "%.1f" % block[2],
+                             "%.1f" % block[0], "%.1f" % model[1], "%.1f" % model[2], "%.1f" % model[0],
+                             "%+.1f" % (model[0] - block[0])))
+    print_table(("Interface", "Check", "Corner", "Block arr.", "Block req.", "Block slack",
+                 "Model arr.", "Model req.", "Model slack", "Error"), rows)
+    print()
+
+    print("Revision %s, error of every port at each edge and check (ps), as the least and the most pessimistic "
+          "over the interface's ports." % options.revision)
+    print()
+    rows = []
+    worst = {check: [-math.inf, math.inf] for check in CHECKS}
+    for interface in INTERFACES:
+        for check in CHECKS:
+            row = [LABELS[interface], check]
+            for corner in corners:
+                values = [error for error, port, edge in errors.get((corner, interface, check), [])]
+                if values:
+                    worst[check][0] = max(worst[check][0], max(values))
+                    worst[check][1] = min(worst[check][1], min(values))
+                    row.append("%+.2f to %+.2f" % (max(values), min(values)))
+                else:
+                    row.append("no port timed")
+            count = len(errors.get((corners[0], interface, check), []))
+            rows.append(tuple(row[:2] + ["%d" % count] + row[2:]))
+    print_table(("Interface", "Check", "Arcs") + tuple(corners), rows)
     print()
     for check in CHECKS:
-        print("Largest %s error: %+.1f ps optimistic, %+.1f ps pessimistic." % (check, worst[check][0], worst[check][1]))
+        print("Error of every %s arc: %+.2f to %+.2f ps." % (check, worst[check][0], worst[check][1]))
+    if optimistic:
+        for problem in optimistic:
+            print("port_table: " + problem, file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

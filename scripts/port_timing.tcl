@@ -157,11 +157,35 @@ if {$side eq "block"} {
 # ------------------------------------------------------------------------------
 # Table rows
 # ------------------------------------------------------------------------------
+# The worst path of each interface and check, then every port's worst slack at
+# each edge and check, which is the slack at the port itself: through an
+# input, at an output. A port whose net has no load inside the block is marked
+# unused, because the slack of a port without any path reads there as its
+# negative arrival, not as infinite.
 set stream [open $table a]
 foreach {name direction clock budget patterns} $interfaces {
   foreach check {setup hold} {
     lassign [worst_end [get_ports $patterns] $direction $check] slack arrival required port
     puts $stream [join [list $corner $side $name $check $slack $arrival $required $port] \t]
+  }
+}
+foreach {name direction clock budget patterns} $interfaces {
+  foreach port [get_ports $patterns] {
+    set port_name [get_full_name $port]
+    set unused [expr {$side eq "block" && ![llength [get_pins -quiet -of_objects [get_nets $port_name]]]}]
+    foreach check {setup hold} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_[dict get {setup max hold min} $check]_$edge]
+        if {$unused} {
+          set slack unused
+        } elseif {[string is double -strict $slack] && abs($slack) < 1e6} {
+          set slack [format %.2f $slack]
+        } else {
+          set slack none
+        }
+        puts $stream [join [list $corner $side $name $check $edge $slack $port_name] \t]
+      }
+    }
   }
 }
 close $stream
