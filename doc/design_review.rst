@@ -10,7 +10,8 @@ Findings
 The Karonga-IOMMU architecture plan was reviewed before design work by working concrete cases through it. Only
 faults that could be shown with a failing case were reported. Findings R1 to R13 come from the first review, R14
 to R18 from a second review of the plan as fixed. R19 to R21 were found while the revision B cut was built, and R22 to R25, with R21 again, by a review of the
-revision B section of the plan against the requirements alone. Each fix
+revision B section of the plan against the requirements alone. R26 to R37 come from a review of the ECO 1 section of
+the plan, against the requirements and the changed interface specification alone. Each fix
 is part of the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
@@ -144,6 +145,49 @@ R25    Revision B has no placed         minor     The floorplan check of revisio
        database reads 65.3%.                      revision A's target counts its
                                                   placed design, and prints the
                                                   routed share beside it.
+R26    A hit-path fault right after a   serious   None needed: the miss record        ``+test=control``, hit-path
+       miss of the other access type              register is loaded in every cycle   permission faults on a read and a
+       takes the miss's type if the               with the record's other fields, as  write. Equivalence proof of each
+       miss record register loads only            the plan now states.                routed netlist against the
+       on misses.                                                                     patched RTL.
+R27    The shared entry selects take    serious   Accepted. The drain keeps no        Paths before and after
+       one more input each, so the                index of the entry it takes, and    (``make eco1_paths``): 0.0 ps in
+       drain paths from ``wq_ready``              an entry can be allocated again at  revision A, -1.5 ps in
+       lose slack.                                the edge after it is taken, so the  revision B. Listed as a
+                                                  bit needs the same selection.       weakness.
+R28    "Untouched" has no pass          serious   ``make eco1_paths`` times both      ``make eco1_paths``, and its case
+       criterion, and the frozen                  groups before and after as sign-    ``make eco1_paths_case``.
+       check looks at no wire or                  off times them and fails if the
+       slack.                                     handshake loses over 0.5 ps.
+R29    No bench or model change         serious   The plan names the bench patch;     ``eco/eco1_tb.patch`` and the four
+       planned, so every mutant of the            it predicts ``FAULT_INFO`` on       planted faults in the ECO's
+       new logic survives.                        every record it reads.              sign-off configuration.
+R30    Nearest link first can leave a   minor     A pair is taken only while the      Floorplan check (chain balance),
+       shortest chain without a new               flops left can still give every     scan shift simulation of every
+       flop (1,186 to 1,188).                     shortest chain one.                 chain of both patched netlists.
+R31    A copied cone may hold a net     minor     The equivalence proof of the        ``make equivalence_eco1_a`` and
+       that carries the old bit with              routed netlist against the patched  ``_b``, and sign-off's equiv and
+       another data bit.                          RTL decides the copy.               rtl checks.
+R32    Copies keep their originals'     minor     The patch's area is summed from     Floorplan check of both patched
+       sizes and could exceed revision            its cells and checked at 64.0%.     revisions (18.2 um2, 64.0%).
+       B's 22.6 um2 of room.
+R33    A leaf net with a new sink       minor     Clock nets are not repaired, and    Sign-off's frozen (clock tree) and
+       could be buffered or resized.              the check compares each new flop's  clocks checks of both patched
+                                                  clock root with its neighbour's.    revisions; ``make eco1_clock_case``.
+R34    Fill removed everywhere could    minor     Fill and decap are not counted by   Sign-off's ``cells_moved`` figure
+       count as moved cells.                      the placement check, and every      (0 in both revisions).
+                                                  released cell is locked.
+R35    Bit 4 read by its own tree       minor     None needed: every head field is    Equivalence proof; the bench's
+       could come from another record             read in the same cycle from the     pops with reads at each phase.
+       than the rest of the word.                 same read pointer, without a head
+                                                  register.
+R36    No action planned if a new path  minor     The copies start on the gates they  Routed slack of each new register
+       fails setup.                               copy, which took the drain bit      before and after (``make
+                                                  from -22.2 to +41.6 ps (r25).       eco1_paths``).
+R37    Integrators need the register    minor     The integration notes give the      Integration notes, section 12.
+       names, the views per revision,             change, the empty-log value and
+       the empty-log value and the                ``ID`` (0x00000204 in both
+       ``ID`` value.                              revisions).
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built

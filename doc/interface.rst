@@ -309,7 +309,8 @@ merged onto one walk, so records of one walk can differ in port, tag and access 
 in the order in which their responses are decided: hit-path responses four cycles after acceptance, in bank order,
 then a walk response as it is queued at its response port. When the queue is full, a record is dropped and the
 overflow count is incremented, saturating at 255. ``FAULT_CMD[0]`` removes the head record, exactly once for each
-write. Records survive a control reset, and are cleared by a core reset.
+write. Records survive a control reset, and are cleared by a core reset. With the log empty, ``FAULT_INFO``,
+``FAULT_PAGE_LO`` and ``FAULT_PAGE_HI`` read 0.
 
 The access type is reported from version 0x02 of the block, which ``ID[15:8]`` gives. Version 0x01 (release 1.0)
 holds no access type, and its ``FAULT_INFO[4]`` reads 0.

@@ -817,6 +817,106 @@ OpenROAD as sign-off times it, the routed revision B meets setup by 6.4 ps at th
 that the cut does not touch, with ``req_ready[2]`` at +14.8 ps against +2.5 ps in revision A, and hold by 5.9 ps at
 the fast corner. Paths through an SRAM are estimates, as in revision A.
 
+ECO 1: access type in the fault record
+======================================
+
+ECO 1 adds the access type of the faulting request to the fault record, as the interface specification gives it
+(``FAULT_INFO[4]``, version 0x02), to both signed-off revisions of release 1.0. It is done as a production ECO: the
+released RTL and scripts stay as they are, so that ``make`` still rebuilds both 1.0 databases, and the change is a
+script on each revision's routed 1.0 database (``make eco1_a``, ``make eco1_b``, into ``build/iommu_eco1/`` and
+``build/iommu_b_eco1/``).
+
+Logic
+-----
+
+The RTL change is a patch, ``eco/eco1_rtl.patch``, that make applies to a copy of the RTL (``make eco1_sources``, into
+``build/eco1/src/``). Its logic is given in the following table. The access type of each request already has a
+register on both paths that write records: the miss record register of each lookup pipe (``mr_write``), which is
+loaded in every cycle with the hit-path record's other fields, and the access type of each of the 32 pending entries
+(``entry_write``). Only the new bit's storage, its selection and the read multiplexer are added.
+
+=================================  ======================================  ==========================================
+New logic                          Function                                Built from
+=================================  ======================================  ==========================================
+Drain record bit (``flt_write``)   Access type of the pending entry that   A copy of the status bit 0's selection,
+                                   the drain takes, loaded with the        with each entry's status bit replaced by
+                                   drain's other record registers          its access type; the entry selects and
+                                                                           the drain's enable are shared
+Fault log entry bit 72, 16 times   Access type of the record written into  A copy of the entry's page bit 20 input,
+                                   the entry, from bank 0, bank 1 or the   with the three records' page bits
+                                   drain, in the log's input order         replaced by their access types
+Read multiplexer                   ``FAULT_INFO[4]``: the head entry's     A tree of 15 AO22 on the read pointer,
+                                   bit while the log holds a record        gated by the record count and the word
+                                                                           address of ``FAULT_INFO``
+Version                            ``ID[15:8]`` reads 0x02                 Two gates on the ``ID`` word's read data
+=================================  ======================================  ==========================================
+
+A read loads the data register when the valid register's next state and the held address are both high, which is
+also low in a control reset, so the new terms need no reset signal of their own. The patch removes no cell. The new
+registers are ``u_miss_handler.flt_write`` and ``u_fault_log.entry[0..15][72]``.
+
+The testbench change is a second patch, ``eco/eco1_tb.patch``. The reference model predicts the whole
+``FAULT_INFO`` word, bit 4 included, for every record that the bench reads, and the bench checks the version. Its
+directed cases are a hit-path permission fault on a read and on a write, an invalid context, a parity error, an
+AXI4 error response, a translation fault, misses of both access types merged onto one walk, and records of bank 0,
+bank 1 and the drain written in one cycle with different access types, once with the log one entry short of
+full.
+
+The script
+----------
+
+``eco/eco1.tcl`` works on the routed database in the following steps.
+
+1. The patched copy is synthesized (``make eco1_synth``). That netlist is the reference of the equivalence proof and
+   names the new registers; the layouts are edited from the 1.0 databases.
+2. Each copied gate's input is the shared net where its original's input does not depend on the bit's data, and the
+   new bit's register (or one inverter of it) where the original's input carries the old bit. Gates left without a
+   load are swept.
+3. Each new flop is a scan flop placed beside the 1.0 register that holds the same record: the drain's bit beside
+   the drain's status register, each entry's bit beside that entry's page bit 20. It is clocked from that register's
+   leaf clock net and takes its scan enable, and the script stops if the two clocks do not reach the same clock gate
+   or port.
+4. Fill and decap cells are removed. Each copied gate starts on the gate it copies, any other new gate amid its
+   drivers and loads, and every released cell is locked while the legalizer places the new cells.
+5. The 17 new flops join the chains so that the chains still differ by one flop at most. The chains of 1,186 flops
+   take one or two, those of 1,187 at most one, and pairs of a flop and a chain are taken nearest link first, as
+   long as the flops left can still give every chain of 1,186 flops one. Each new flop goes in front of the flop
+   whose link passes nearest.
+6. Slew and capacitance are repaired with every released cell and every net that the patch did not load held, and
+   hold at each new or rewired end below a 5 ps margin. Setup is not repaired by the tool, since it reads the
+   request handshake about 35 ps worse than sign-off and would rebuild it.
+7. Every net with a new, moved or rewired pin loses its wire and is routed again. The released routing, fill and
+   final scripts then finish the database.
+
+Budgets
+-------
+
+The area counts as release 1.0's does: the placed content of release 1.0 plus the patch's own cells, before repair,
+over each revision's core. The budget is given in the following table.
+
+======================================  ==============  ==============
+Item                                    Revision A      Revision B
+======================================  ==============  ==============
+Placed content of release 1.0 (um2)     38,467          38,467
+Room to the target (um2)                150 (58%)       22 (64%)
+Patch: 17 flops and 98 gates (um2)      18              18
+Utilization, placed                     57.8%           64.0%
+======================================  ==============  ==============
+
+A copy of each new register's whole input cone would have duplicated the drain's 32-entry selection and loaded the
+write queues' ready registers, and would not have fitted revision B's room. The shared selects each take one more
+input, which costs the drain paths from those registers up to 1.5 ps in revision B.
+
+Frozen items
+------------
+
+Each patched revision is held against its own 1.0 layout by sign-off's frozen check: ports, pin shapes, outline,
+clock tree and placement, with the 17 new flops excepted from the clock tree, since they are new sinks. At most 0.5%
+of the standard cells may move. The request handshake (``req_page[0]`` to ``req_ready[2]``, +2.5 ps in OpenROAD's
+timing of revision A, which reads sign-off's +3.8 ps within 1.3 ps) and the drain paths from ``wq_ready`` are not
+part of the patch. Their slack and that of each new register are timed before and after as sign-off times them
+(``make eco1_paths``), which fails if the handshake loses more than 0.5 ps.
+
 Deviations from the architecture plan
 =====================================
 

@@ -243,8 +243,21 @@ eco1_paths:
 	done
 	for revision in a b; do for corner in slow fast; do \
 	  $(PYTHON) scripts/path_table.py $(ECO1_PATHS_DIR)/$${revision}_$$corner.tsv $(ECO1_PATHS_DIR)/$${revision}_eco1_$$corner.tsv \
-	    > $(ECO1_PATHS_DIR)/$${revision}_$$corner.txt || exit 1; done; done
+	    $(ECO1_STEADY) > $(ECO1_PATHS_DIR)/$${revision}_$$corner.txt || exit 1; done; done
 	@head -4 $(ECO1_PATHS_DIR)/a_slow.txt $(ECO1_PATHS_DIR)/b_slow.txt
+
+# The request handshake may not lose more than 0.5 ps, which is the
+# extraction's spread between runs of one layout.
+ECO1_STEADY = --steady handshake_page0_ready2 --steady handshake_all
+
+# The table must refuse a handshake that lost 1 ps.
+.PHONY: eco1_paths_case
+eco1_paths_case:
+	@if $(PYTHON) scripts/path_table.py tests/cases/eco_paths_before.tsv tests/cases/bad_eco_paths.tsv $(ECO1_STEADY) \
+	  > /dev/null 2> $(ECO1_DIR)/eco1_paths_case.log; then \
+	  echo "path_table.py accepted tests/cases/bad_eco_paths.tsv"; exit 1; fi
+	@grep -q '^FAIL handshake_page0_ready2 slow' $(ECO1_DIR)/eco1_paths_case.log
+	@echo "path_table.py rejects tests/cases/bad_eco_paths.tsv: $$(head -1 $(ECO1_DIR)/eco1_paths_case.log)"
 
 # The clock check must refuse a new flop hung on the control clock's tree.
 .PHONY: eco1_clock_case

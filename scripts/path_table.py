@@ -19,10 +19,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--steady", action="append", default=[],
+                        help="a group that may lose no more than --tolerance ps")
+    parser.add_argument("--tolerance", type=float, default=0.5)
     options = parser.parse_args()
     before = read_table(options.before)
     after = read_table(options.after)
 
+    failures = []
     print(f"{'group':40s} {'corner':6s} {'before':>8s} {'after':>8s} {'change':>8s}")
     for key, row in after.items():
         old = before.get(key, {}).get("slack_ps", "absent")
@@ -31,6 +35,18 @@ def main():
         if old != "absent" and new != "absent":
             change = f"{float(new) - float(old):+.1f}"
         print(f"{key[0]:40s} {key[1]:6s} {old:>8s} {new:>8s} {change:>8s}")
+        if key[0] in options.steady:
+            if old == "absent" or new == "absent":
+                failures.append(f"{key[0]} {key[1]}: not timed before and after")
+            elif float(new) < float(old) - options.tolerance:
+                failures.append(f"{key[0]} {key[1]}: {old} ps before, {new} ps after")
+    for group in options.steady:
+        if not any(key[0] == group for key in after):
+            failures.append(f"{group}: not in {options.after}")
+    for failure in failures:
+        print(f"FAIL {failure}", file=sys.stderr)
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
