@@ -94,11 +94,11 @@ endef
 READ_CASE_DIR = build/read_views_case
 
 read_views_case:
-	@test -f $(BUILD_DIR)/views/iommu.lef || { echo "read_views_case: run make views_a first"; exit 1; }
+	@test -f $(VIEWS_A_DIR)/views/iommu.lef || { echo "read_views_case: run make views_a first"; exit 1; }
 	@rm -rf $(READ_CASE_DIR) && mkdir -p $(READ_CASE_DIR)
 	@for file in iommu_ss.lib iommu_tt.lib iommu_ff.lib port_wrapper_SS.v; do \
-	  ln -s $(abspath $(BUILD_DIR))/views/$$file $(READ_CASE_DIR)/$$file; done
-	sed -f tests/cases/bad_abstract.sed $(BUILD_DIR)/views/iommu.lef > $(READ_CASE_DIR)/iommu.lef
+	  ln -s $(abspath $(VIEWS_A_DIR))/views/$$file $(READ_CASE_DIR)/$$file; done
+	sed -f tests/cases/bad_abstract.sed $(VIEWS_A_DIR)/views/iommu.lef > $(READ_CASE_DIR)/iommu.lef
 	@if VIEW_DIR=$(abspath $(READ_CASE_DIR)) VIEW_OUTLINE="308 240" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit scripts/read_views.tcl > $(READ_CASE_DIR)/read_views.log 2>&1; then \
 	  echo "read_views.tcl accepted tests/cases/bad_abstract.sed"; exit 1; fi
