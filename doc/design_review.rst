@@ -241,4 +241,21 @@ R24    The plan gives the distances of both revisions, and sign-off times the ha
        revision B.
 R25    The floorplan check of revision B reads 64.0% placed and 65.3% routed, against 57.8% placed and
        59.0% routed in revision A.
+R26    Both patched netlists are proved equivalent to the patched RTL, and the patched bench's control run
+       checks hit-path permission faults on a read and on a write (r25, r27).
+R27    Revision B's drain paths from ``wq_ready`` lost 1.3 to 1.8 ps in sign-off's timing (r27); revision
+       A's kept their slack. Listed as a weakness.
+R28    The request handshake kept its slack to 0.1 ps in both revisions (r25), and sign-off times it at
+       +3.8 ps in revision A and +15.2 ps in revision B, as in release 1.0 (r27).
+R29    The patched bench passes all twelve runs on the patched RTL and netlists, fails on release 1.0's RTL,
+       and catches the four planted faults (r27).
+R30    The chains hold 1,187 and 1,188 flops in both patched revisions, and all 16 shift (r25).
+R31    The equivalence proofs of both patched netlists and sign-off's equiv and rtl checks pass (r25, r27).
+R32    The patch takes 18.17 um2, and revision B's placed utilization is 64.0% (r25).
+R33    Sign-off's frozen check passes with only the 17 new flops excepted from the clock tree, and its clocks
+       check passes (r27).
+R34    Sign-off counts 0 cells moved in both patched revisions (r27).
+R35    The equivalence proofs pass, and the patched bench reads ``FAULT_INFO`` after pops at each phase.
+R36    Every new register meets setup by at least 39.1 ps and hold by at least 36.1 ps (r25).
+R37    The integration notes, section 12, give the change for the integrator.
 =====  =================================================================================================

@@ -13,9 +13,11 @@ block. Revision B is the same block less a full-width strip of 21 um along the s
 root-port block. Both revisions have the same netlist, macros and pins, except that the south pins of revision B
 move north with its edge. Revision A passed the whole sign-off in run r21 and revision B in run r22, on the layouts
 of runs r17 and r20, and both passed again at the release bars in the release run r24 (release 1.0, commit fbf5320).
+Release 1.1 delivers both revisions with ECO 1, which adds the access type to the fault record and changes nothing
+at the pins (section 12).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
-Karonga-IOMMU design plan, whose section 12 describes revision B. Both outlines are fixed, since the RTL is frozen.
+Karonga-IOMMU design plan, whose section 12 describes revision B and section 13 ECO 1. Both outlines are fixed.
 
 Coordinate frame
 ----------------
@@ -359,23 +361,24 @@ Test pins and scan chains
 
 The block has 16 scan chains, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n. The flops were swapped
 for scan flops after the floorplan and stitched by location after the first global placement (design plan, section
-6.4). The four flops of the reset synchronizers are the only flops outside the chains. The scan check of the routed
-layouts of r17 and r20 found the chains given in the following table, with the same order in both revisions.
+6.4). The four flops of the reset synchronizers are the only flops outside the chains. ECO 1 added its 17 flops to
+the chains, and the scan check of both revisions with ECO 1 (r25) found the chains given in the following table,
+with the same order in both revisions. In release 1.0, chains 0 to 6 held 1,187 flops and chains 7 to 15 held 1,186.
 
-================  ======  ==========  ============================
-Chains            Count   Flops each  ``scan_out`` against
-                                      ``scan_in``
-================  ======  ==========  ============================
-0 to 6            7       1,187       Inverted
-7 to 15           9       1,186       Not inverted
-All               16      18,983
-================  ======  ==========  ============================
+=================================  ======  ==========  ============================
+Chains                             Count   Flops each  ``scan_out`` against
+                                                       ``scan_in``
+=================================  ======  ==========  ============================
+0, 1, 4, 8, 10, 11, 13, 14         8       1,187       Inverted
+2, 3, 5, 6, 7, 9, 12, 15           8       1,188       Not inverted
+All                                16      19,000
+=================================  ======  ==========  ============================
 
 The scan flops (SDFH) have only an inverted output, so every flop inverts the bit it passes on. The inverters on the
 links come in pairs in every chain, so a chain inverts exactly when its length is odd. The test program must take
 this polarity into account for each flop as well.
 
-Shift runs on ``clk`` with a 10 ns tester clock, and a pattern load takes 1,187 cycles, 11.9 us. The control
+Shift runs on ``clk`` with a 10 ns tester clock, and a pattern load takes 1,188 cycles, 11.9 us. The control
 registers shift on the same tree through the open clock gate, so the chains need no lockup latches. Sign-off met
 setup in scan shift by 3.83 ns (r21) and 3.84 ns (r22) at the slow corner, and hold by 6.3 ps and 6.5 ps at the fast
 corner. The scan shift simulation of each routed netlist shifted all 16 chains and passed (r17, r20). During shift
@@ -414,15 +417,19 @@ The following figures and checks carry caveats that the chip's integration must 
   20,000 random cycles rather than a proof.
 * The constraints time functional mode and scan shift only. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has
   no constraints of its own.
-* The timing models cover functional mode only, and read hold on ``ctl_clk_en`` up to 7.5 ps optimistic (section 11).
-  They were checked against the block alone, not against flat timing of a chip.
+* The timing models cover functional mode only. They are never optimistic against the routed block, and up to 38 ps
+  pessimistic on the AXI4-Lite inputs (section 11). They were checked against the block alone in one context of
+  drivers and loads, not against flat timing of a chip.
+* ECO 1 costs revision B's drain paths from the write queues' ready registers 1.3 to 1.8 ps of setup slack in
+  sign-off's timing, since the new bit shares their entry selects (section 12).
 
 Hand-off views
 ==============
 
-``make views`` writes the views of each revision from its final routed database, revision A's into
-``build/iommu/views`` and revision B's into ``build/iommu_b/views``. They are build products and are not kept in the
-repository. ``make signoff`` builds them after the sign-off of both revisions, as it did in the release run r24.
+``make views`` writes the views of each revision with ECO 1 from its final routed database, revision A's into
+``build/iommu_eco1/views`` and revision B's into ``build/iommu_b_eco1/views``. ``make views VIEWS_A_DIR=build/iommu
+VIEWS_B_DIR=build/iommu_b`` writes release 1.0's. They are build products and are not kept in the repository, and
+``make signoff`` builds them last.
 The views are given in the following table.
 
 ==========  ==================================  =========================================  =====================
@@ -481,8 +488,8 @@ south-west corner.
 Using the timing models
 -----------------------
 
-The models were checked against the routed block as section 11 describes, and hold to it within the figures given
-there when the chip uses them as follows:
+The models were checked against the routed block as section 11 describes, and are never optimistic against it when
+the chip uses them as follows:
 
 * The clock is propagated. The models carry the block's clock insertion as clock tree arcs of ``clk``, which count
   only under a propagated clock.
@@ -490,7 +497,7 @@ there when the chip uses them as follows:
   models' delay arcs carry no derate, while their setup and hold checks include it. Without the derate the
   clock-to-output arcs read up to 22 ps optimistic for setup and 18 ps for hold (revision A, slow corner, r23).
 * The control port is timed against ``clk`` with two core cycles for setup and none for hold, as the control clock
-  has no pin. This reads the control port's inputs up to 25 ps pessimistic.
+  has no pin. This reads the control port's inputs up to 38 ps pessimistic.
 * The chip's own drivers and loads are given at the pins. The models contain no driver.
 * The partner registers of each interface are clocked at the block's reference latency, which the following table
   gives for each revision. Late latencies apply to setup launch and capture, early ones to hold.
@@ -499,12 +506,12 @@ there when the chip uses them as follows:
 Revision    Corner  ``clk`` late (ps)     ``clk`` early (ps)    ``ctl_clk`` late      ``ctl_clk`` early
                                                                 (ps)                  (ps)
 ==========  ======  ====================  ====================  ====================  ====================
-A           SS      266.1                 230.0                 269.8                 234.5
-A           TT      206.3                 178.9                 210.4                 183.2
-A           FF      173.5                 151.3                 177.5                 155.6
-B           SS      265.8                 230.1                 269.7                 234.4
-B           TT      206.2                 178.8                 210.3                 183.1
-B           FF      173.4                 151.2                 177.8                 155.1
+A           SS      266.0                 230.3                 270.1                 234.7
+A           TT      206.5                 178.8                 210.5                 183.3
+A           FF      173.9                 151.0                 178.0                 155.3
+B           SS      265.9                 230.3                 270.0                 234.7
+B           TT      206.2                 179.0                 210.5                 183.3
+B           FF      173.8                 151.0                 178.0                 155.3
 ==========  ======  ====================  ====================  ====================  ====================
 
 These latencies are the arrivals at the budgets' reference register with the block's derates, so they lie above and
@@ -516,28 +523,38 @@ Timing model accuracy
 ``scripts/port_timing.tcl`` times every interface of each revision at each corner twice, in sessions of their own.
 The routed block is timed from its netlist and SPEF under the functional constraints as sign-off reads them. The
 model is timed in a wrapper with the same clock, uncertainty, drivers, loads and budgets, used as section 10.2 asks.
-For every interface and check the worst path of each is compared, and the error is the model's slack less the
-block's, positive where the model is optimistic. The full tables of arrival, required time and slack are in run
-record r23. The largest errors over the three corners are given in the following table, and both revisions agree
-within 0.4 ps.
+Every port is compared at each edge and check, and the error is the model's slack less the block's, positive where
+the model is optimistic. ``scripts/port_table.py`` fails on any optimistic arc. The errors of revision A with ECO 1
+over its ports, from the views of r27, are given in the following table, and revision B's agree within 1 ps.
 
-===================  ==========================  ==========================
-Interface            Setup error (ps)            Hold error (ps)
-===================  ==========================  ==========================
-Request inputs       -0.4 to +0.1                0.0 to +0.2
-``req_ready``        -0.4 to 0.0                 +0.1 to +0.3
-``rsp_ready``        -6.0 to +2.0                0.0 to +0.1
-Response outputs     -5.7 to -3.5                -0.1 to +0.1
-AXI4 read inputs     -3.8 to -0.6                -3.7 to +0.2
-AXI4 read outputs    -5.4 to -3.5                -0.1 to 0.0
-AXI4-Lite inputs     -25.0 to -16.6              -21.4 to -12.5
-AXI4-Lite outputs    +0.2                        0.0 to +0.1
-``ctl_clk_en``       -5.7 to -4.1                +5.6 to +7.5
-===================  ==========================  ==========================
+===================  =====  ================  ================  ================
+Interface            Check  SS (ps)           TT (ps)           FF (ps)
+===================  =====  ================  ================  ================
+Request inputs       setup  -1.3 to -11.8     -1.4 to -8.5      -1.5 to -6.8
+Request inputs       hold   -1.0 to -15.0     -1.1 to -11.3     -1.1 to -9.2
+``req_ready``        setup  -1.7 to -2.0      -1.7 to -1.8      -1.7 to -1.9
+``req_ready``        hold   -1.0 to -1.5      -1.1 to -1.2      -1.1 to -1.4
+``rsp_ready``        setup  -1.3 to -15.4     -1.4 to -11.7     -1.5 to -9.9
+``rsp_ready``        hold   -1.4 to -1.9      -1.4 to -1.6      -1.5 to -1.5
+Response outputs     setup  -1.5 to -7.2      -1.6 to -5.9      -1.6 to -5.3
+Response outputs     hold   -1.2 to -1.6      -1.3 to -1.6      -1.4 to -1.6
+AXI4 read inputs     setup  -1.4 to -11.2     -1.4 to -8.2      -1.5 to -6.8
+AXI4 read inputs     hold   -1.3 to -8.2      -1.5 to -6.2      -1.5 to -5.2
+AXI4 read outputs    setup  -1.3 to -6.9      -1.3 to -5.6      -1.4 to -5.1
+AXI4 read outputs    hold   -1.2 to -1.6      -1.3 to -1.6      -1.4 to -1.6
+AXI4-Lite inputs     setup  -26.4 to -38.0    -21.0 to -28.8    -18.1 to -24.6
+AXI4-Lite inputs     hold   -26.5 to -36.6    -21.1 to -32.9    -18.1 to -32.1
+AXI4-Lite outputs    setup  -0.7 to -1.9      -0.9 to -1.8      -1.1 to -1.9
+AXI4-Lite outputs    hold   -1.1 to -1.9      -1.3 to -2.0      -1.4 to -1.9
+``ctl_clk_en``       setup  -5.8 to -6.9      -6.3 to -7.3      -5.5 to -6.4
+``ctl_clk_en``       hold   -5.7 to -6.3      -6.1 to -6.8      -7.5 to -8.3
+===================  =====  ================  ================  ================
 
-The models are optimistic by at most 2.0 ps for setup and 7.5 ps for hold. The hold error lies on ``ctl_clk_en``
-alone, so the chip must keep 8 ps of hold margin on that pin beyond what the models show, or time the pin flat with
-the netlist and SPEF. The pessimism on the AXI4-Lite inputs comes from timing the control port against ``clk``.
+No arc of any model is optimistic, and the nearest reads 0.65 ps pessimistic. Each model carries a guard band of
+1.5 ps on every check and delay arc, and leaves out the early delay of the input port wires, which the chip's driver
+already counts (r26). The pessimism on the AXI4-Lite inputs comes from timing the control port against ``clk`` and
+from their long port wires. Release 1.0's models read hold on ``ctl_clk_en`` up to 7.5 ps optimistic and the setup
+of ``rsp_ready[2]`` up to 5.9 ps optimistic (r23, r26); their views should not be used.
 
 Views read by the chip's tools
 ------------------------------
@@ -553,3 +570,31 @@ that drive nothing, mostly the unused carry outputs of full adders.
 The following were not tried: routing a chip to the block's pins, flat timing of a chip with the netlist and SPEF,
 a chip-level merge or DRC of the GDS, an LVS with ``iommu_pg.v`` (ASAP7 has no LVS deck), and simulation of
 ``iommu.v``.
+
+Changes in release 1.1
+======================
+
+Release 1.1 is ECO 1 on both revisions: ``FAULT_INFO[4]`` gives the access type of the head record's request, and
+``ID[15:8]`` reads 0x02, so ``ID`` reads 0x00000204 in both revisions (interface specification, sections on the
+control registers and the fault log). The change was made as a script on each revision's routed database of release
+1.0, and sign-off's frozen check holds the following against release 1.0 (r27). The drain paths from the write
+queues' ready registers lose up to 1.8 ps in revision B, where the new bit shares their entry selects.
+
+==============================  ===================================================================================
+Item                            Change from release 1.0
+==============================  ===================================================================================
+Ports, pin shapes, outline      None. The abstract, the pin tables of section 6 and the bump plan stand.
+Placement                       No released cell moved. 128 cells were added, 115 of them the patch's own logic,
+                                and 1,423 (A) and 1,461 (B) nets were routed again.
+Clock tree                      Unchanged but for 17 new sinks on the leaf nets of their neighbouring registers:
+                                ``u_miss_handler.flt_write`` and ``u_fault_log.entry[0..15][72]``
+Scan chains                     Each chain holds one or two flops more (section 8)
+Timing at the boundary          The port budgets of section 7 and the reference latencies stand within 0.5 ps.
+                                Sign-off's worst setup path is +3.8 ps in revision A, as before, and +12.3 ps in
+                                revision B (+13.3 ps before).
+Static drop                     Sign-off's drop is unchanged: 2.65% in revision A, 2.14% in revision B
+Hand-off views                  Rewritten from the patched databases, with models that are never optimistic
+==============================  ===================================================================================
+
+Software tells the versions apart by ``ID[15:8]``: with 0x01, ``FAULT_INFO[4]`` reads 0 whatever the access type.
+

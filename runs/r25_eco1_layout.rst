@@ -131,6 +131,31 @@ select net ``rebuffer55671`` that it crosses took the copied gate's input
 drain path crosses no loaded net. The read data registers lose 60 to 100 ps
 of their slack to the new read tree and still have over 130 ps.
 
+The slack of every new register on the patched layouts (ps, slow corner for setup, fast corner for hold) is given
+in the following table.
+
+========================================  =========  =========  =========  =========
+Register                                  A setup    A hold     B setup    B hold
+========================================  =========  =========  =========  =========
+``u_miss_handler.flt_write``              +41.6      +73.3      +39.1      +72.5
+``u_fault_log.entry[0][72]``              +148.2     +39.5      +149.4     +39.3
+``u_fault_log.entry[1][72]``              +119.3     +42.9      +120.8     +43.8
+``u_fault_log.entry[2][72]``              +145.7     +37.8      +147.7     +36.1
+``u_fault_log.entry[3][72]``              +140.9     +48.1      +144.3     +48.4
+``u_fault_log.entry[4][72]``              +150.5     +45.9      +152.5     +45.2
+``u_fault_log.entry[5][72]``              +176.5     +52.6      +178.4     +51.8
+``u_fault_log.entry[6][72]``              +155.3     +56.1      +157.7     +54.0
+``u_fault_log.entry[7][72]``              +167.0     +50.4      +166.0     +50.3
+``u_fault_log.entry[8][72]``              +203.9     +53.4      +202.7     +53.5
+``u_fault_log.entry[9][72]``              +116.3     +38.1      +118.2     +38.5
+``u_fault_log.entry[10][72]``             +194.9     +55.0      +195.1     +55.7
+``u_fault_log.entry[11][72]``             +193.3     +47.2      +196.1     +46.5
+``u_fault_log.entry[12][72]``             +160.9     +57.1      +163.6     +57.3
+``u_fault_log.entry[13][72]``             +166.5     +50.6      +167.2     +50.4
+``u_fault_log.entry[14][72]``             +194.6     +48.1      +194.6     +47.3
+``u_fault_log.entry[15][72]``             +176.9     +46.9      +176.8     +45.1
+========================================  =========  =========  =========  =========
+
 Not checked here: sign-off's own timing, drop, rule check and function
 checks, which run in the whole sign-off (r27); the routing of nets that the
 router moved beside the destroyed ones, which sign-off counts as rerouted.

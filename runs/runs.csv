@@ -23,3 +23,6 @@ r21_revision_a_signoff,2026-12-25,fcac2d3,signoff,3.8,0.0,6.3,0,0,39307,57.8,who
 r22_revision_b_signoff,2026-12-25,fcac2d3,signoff,13.3,0.0,6.5,0,0,39288,64.0,whole sign-off PASS iommu-b again with the bench's own rate traffic (random rate 1747)
 r23_views,2026-12-25,3f60cee,views,,,,,,,,hand-off views of both revisions; timing models within +2.0 ps setup and +7.5 ps hold (ctl_clk_en) of the routed blocks
 r24_release,2026-12-25,fbf5320,signoff,3.8,0.0,6.3,0,0,39307,57.8,release 1.0: make signoff SIGNOFF_FLAGS=--release from a clean clone; SIGNOFF PASS iommu-a and iommu-b (B setup +13.3 ps hold +6.5 ps) at the release bars; own scripts and views pass
+r25_eco1_layout,2026-12-25,a5dbb62,route,2.5,0.0,5.9,0,0,39326,57.8,ECO 1 on revision A's 1.0 database: 115 patch cells (18.2 um2); four script versions (drain bit -82.7 -> -46.2 -> -22.2 routed -> +41.6 routed); revision B +4.9 ps setup (OpenROAD) and 64.0% placed
+r26_models_hold,2026-12-25,3a7adfc,views,,,,,,,,timing models of release 1.0's databases: input wire left out of hold and check tables raised to the timer; no arc optimistic (nearest -0.67 ps); was +7.5 ps hold on ctl_clk_en and +5.9 ps setup on rsp_ready[2]
+r27_eco1_signoff,2026-12-25,114a659,signoff,3.8,0.0,6.3,0,0,39326,57.8,ECO 1: SIGNOFF PASS iommu-a-eco1 and iommu-b-eco1 with --record (30 passed) and at the release bars (31 passed); B setup +12.3 ps hold +6.5 ps; 0 cells moved and 128 added in each; views of both with no optimistic arc

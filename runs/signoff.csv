@@ -18,6 +18,25 @@ iommu-a,setup_slack_ns,0.003814
 iommu-a,synth_cells,79649
 iommu-a,timed_endpoints,81599
 iommu-a,wire_length_um,1.20357e+06
+iommu-a-eco1,bench_cycles,14127
+iommu-a-eco1,bench_hit_latency_cycles,6
+iommu-a-eco1,bench_hit_translations_per_kcycle,2000
+iommu-a-eco1,bench_random_hit_translations_per_kcycle,1747
+iommu-a-eco1,bench_rehash_turnaround_cycles,4
+iommu-a-eco1,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-eco1,cell_area_um2,14949.9
+iommu-a-eco1,core_area_um2,72658.6
+iommu-a-eco1,die_area_um2,73920
+iommu-a-eco1,excepted_endpoints,1408
+iommu-a-eco1,exceptions,7
+iommu-a-eco1,hold_slack_ns,0.006278
+iommu-a-eco1,max_delays_ns,0.851
+iommu-a-eco1,period_ns,0.851
+iommu-a-eco1,power_mw,251.179
+iommu-a-eco1,setup_slack_ns,0.003814
+iommu-a-eco1,synth_cells,80847
+iommu-a-eco1,timed_endpoints,81667
+iommu-a-eco1,wire_length_um,1.20786e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
@@ -37,3 +56,22 @@ iommu-b,setup_slack_ns,0.013332
 iommu-b,synth_cells,79649
 iommu-b,timed_endpoints,81599
 iommu-b,wire_length_um,1.20003e+06
+iommu-b-eco1,bench_cycles,14127
+iommu-b-eco1,bench_hit_latency_cycles,6
+iommu-b-eco1,bench_hit_translations_per_kcycle,2000
+iommu-b-eco1,bench_random_hit_translations_per_kcycle,1747
+iommu-b-eco1,bench_rehash_turnaround_cycles,4
+iommu-b-eco1,bench_walks_per_walker_per_round_trip_milli,836
+iommu-b-eco1,cell_area_um2,14949.9
+iommu-b-eco1,core_area_um2,66218.4
+iommu-b-eco1,die_area_um2,67452
+iommu-b-eco1,excepted_endpoints,1408
+iommu-b-eco1,exceptions,7
+iommu-b-eco1,hold_slack_ns,0.006506
+iommu-b-eco1,max_delays_ns,0.851
+iommu-b-eco1,period_ns,0.851
+iommu-b-eco1,power_mw,251.226
+iommu-b-eco1,setup_slack_ns,0.012348
+iommu-b-eco1,synth_cells,80847
+iommu-b-eco1,timed_endpoints,81667
+iommu-b-eco1,wire_length_um,1.20432e+06
