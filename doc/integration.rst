@@ -588,7 +588,7 @@ Placement                       No released cell moved. 128 cells were added, 11
                                 and 1,423 (A) and 1,461 (B) nets were routed again.
 Clock tree                      Unchanged but for 17 new sinks on the leaf nets of their neighbouring registers:
                                 ``u_miss_handler.flt_write`` and ``u_fault_log.entry[0..15][72]``
-Scan chains                     Each chain holds one or two flops more (section 8)
+Scan chains                     The 17 new flops joined the chains, which hold 1,187 and 1,188 flops (section 8)
 Timing at the boundary          The port budgets of section 7 and the reference latencies stand within 0.5 ps.
                                 Sign-off's worst setup path is +3.8 ps in revision A, as before, and +12.3 ps in
                                 revision B (+13.3 ps before).

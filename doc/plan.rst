@@ -848,7 +848,8 @@ Fault log entry bit 72, 16 times   Access type of the record written into  A cop
 Read multiplexer                   ``FAULT_INFO[4]``: the head entry's     A tree of 15 AO22 on the read pointer,
                                    bit while the log holds a record        gated by the record count and the word
                                                                            address of ``FAULT_INFO``
-Version                            ``ID[15:8]`` reads 0x02                 Two gates on the ``ID`` word's read data
+Version                            ``ID[15:8]`` reads 0x02                 Gates on read data bits 8 and 9, on the
+                                                                           ``ID`` word's address
 =================================  ======================================  ==========================================
 
 A read loads the data register when the valid register's next state and the held address are both high, which is
