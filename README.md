@@ -74,6 +74,7 @@ change is a patch in `eco/`.
 | Pin comparison of revision B against revision A | closed, for release 1.0 and for ECO 1: west, north and notch pins and macros identical, south pins in order |
 | Timing models never optimistic against the routed block | closed (r26, r27) |
 | Hand-off views of both patched revisions, `make views` | closed, revision A's built in CI |
+| CI (`make test`) | passes at 829cfdd in 39 minutes |
 | `make signoff` from a clean checkout, release 1.1 | open: not run as one command. Its parts were run: the clean clone at cd3f34b rebuilt all layouts byte-identical, and the four sign-off runs, own checks and views ran on them |
 | Open items in `signoff/pending` | none |
 
@@ -124,10 +125,9 @@ A's fill and final stages, the revision B cut through detailed routing and final
 and the pin comparison, then ECO 1 on revision A through detailed routing with its routed-design check, the
 equivalence proof against the patched RTL and the clock check's rejected case, and last the hand-off views of
 revision A with ECO 1, with their port timing and reading and the cases that the port table and the reading must
-reject. At commit cd3f34b it ran in a clean clone with an empty HOME in 40 minutes, beside a sign-off run, up to the
-reading's case, which then failed for want of release 1.0's view folder; commit 5281d10 fixed the case, which then
-passed in that clone. It rebuilt revision A, revision B and ECO 1 on revision A to the same DEFs as the signed-off
-layouts. Other targets:
+reject. At commit 829cfdd it passed in a clean clone with an empty HOME in 39 minutes (2,337 s), with the default
+8 threads for the layout tool and 4 for sign-off and the views, and rebuilt revision A, revision B and ECO 1 on
+revision A to the same DEFs as the signed-off layouts. Other targets:
 
 | Target | What it does |
 |---|---|
