@@ -13,6 +13,7 @@ include flow/power.mk
 include model/model.mk
 include eco/eco.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include formal/formal.mk
 include flow/views.mk
 

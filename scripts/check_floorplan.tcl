@@ -52,6 +52,19 @@ foreach inst [$block getInsts] {
   }
 }
 set content [expr {$cell_area + $macro_area}]
+
+# The placed design's cells and sizes, which an ECO's recovery is credited
+# against
+if {[info exists ::env(PLACED_CELLS_OUT)] && $::env(PLACED_CELLS_OUT) ne ""} {
+  set stream [open $::env(PLACED_CELLS_OUT) w]
+  puts $stream "# Written by scripts/check_floorplan.tcl from $database: cell, master, area in um2"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    puts $stream [format "%s %s %.5f" [$inst getName] [$master getName] [expr {[um [$master getWidth]] * [um [$master getHeight]]}]]
+  }
+  close $stream
+}
 set utilization [expr {100.0 * $content / $core_area}]
 
 # The targets count the placed design, before the clock tree and the
@@ -61,9 +74,62 @@ set utilization [expr {100.0 * $content / $core_area}]
 # the revision's core, and the routed share is printed beside it.
 if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
   set placed_content [flow_env PLACED_CONTENT_UM2]
+
+  # An ECO's area file lists the area it adds and the cells it downsized.
+  # Each downsized cell is credited with its drop below its size in revision
+  # A's placed database, and a cell that database lacks earns nothing.
+  if {[info exists ::env(AREA_FILE)] && $::env(AREA_FILE) ne ""} {
+    set placed_masters [dict create]
+    set stream [open [flow_env PLACED_CELLS]]
+    while {[gets $stream line] >= 0} {
+      if {[string match #* $line] || $line eq ""} continue
+      if {[llength $line] != 3} { error "check_floorplan.tcl: unparsed placed cell line: $line" }
+      dict set placed_masters [lindex $line 0] [lindex $line 1]
+    }
+    close $stream
+    set added ""
+    set credit 0.0
+    set resized 0
+    set refused {}
+    set stream [open [flow_env AREA_FILE]]
+    while {[gets $stream line] >= 0} {
+      if {[string match #* $line] || $line eq ""} continue
+      switch -- [lindex $line 0] {
+        added_area_um2 { set added [lindex $line 1] }
+        spare_groups - recovered_um2 {}
+        resized {
+          lassign $line key name original target
+          incr resized
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [[$inst getMaster] getName] ne $target || ![dict exists $placed_masters $name]} {
+            lappend refused $name
+            continue
+          }
+          set before [[ord::get_db] findMaster [dict get $placed_masters $name]]
+          set drop [expr {[um [$before getWidth]] * [um [$before getHeight]] - [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+          if {$drop <= 0} { lappend refused $name; continue }
+          set credit [expr {$credit + $drop}]
+        }
+        default { error "check_floorplan.tcl: unparsed area file line: $line" }
+      }
+    }
+    close $stream
+    if {$added eq ""} { error "check_floorplan.tcl: the area file gives no added area" }
+    # The added area must be what the database holds beyond the released cells.
+    set counted 0.0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(spare_|eco2_hold)} [$inst getName]]} continue
+      set master [$inst getMaster]
+      set counted [expr {$counted + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    result recovery [expr {![llength $refused] && abs($counted - $added) < 0.01}] \
+      [format "%.2f um2 credited for %d downsized cells, %d refused %s; %.2f um2 added (%.2f um2 in the database)" \
+        $credit $resized [llength $refused] [lrange $refused 0 2] $added $counted]
+    set placed_content [expr {$placed_content + $counted - $credit}]
+  }
   set placed_utilization [expr {100.0 * $placed_content / $core_area}]
   result utilization [expr {$placed_utilization <= $utilization_target}] \
-    [format "%.1f%% placed of the L-shaped core (%.0f um2 over %.0f um2), target %.1f%%, %.1f%% routed (%.0f um2)" \
+    [format "%.2f%% placed of the L-shaped core (%.1f um2 over %.0f um2), target %.1f%%, %.1f%% routed (%.0f um2)" \
       $placed_utilization $placed_content $core_area $utilization_target $utilization $content]
 } else {
   result utilization [expr {$utilization <= $utilization_target}] \

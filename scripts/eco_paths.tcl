@@ -65,6 +65,21 @@ worst handshake_all -from [get_ports {req_valid[*] req_sid[*] req_page[*] req_wr
   -to [get_ports {req_ready[*]}]
 set write_queue [get_cells -quiet {g_rsp[*].u_rsp_port.wq_ready*}]
 worst drain_from_wq_ready -from $write_queue
+set credit [get_pins -quiet -of_objects [get_cells -quiet {u_req_port_*.credit_base*}] -filter "direction == input && name == D"]
+if {[llength $credit]} { worst credit_counters -to $credit } else { puts $stream [format "credit_counters\t%s\tabsent\t\t" $corner] }
+
+# Each cell that an ECO downsized, by its worst path through its output
+if {[info exists ::env(PATHS_CELLS)] && $::env(PATHS_CELLS) ne ""} {
+  set cells_file [open $::env(PATHS_CELLS)]
+  while {[gets $cells_file line] >= 0} {
+    if {[lindex $line 0] ne "resized"} continue
+    set name [string map {\\ {}} [lindex $line 1]]
+    set output [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+    if {[llength $output] == 0} { error "eco_paths.tcl: downsized cell $name is not found" }
+    worst "resized $name" -through $output
+  }
+  close $cells_file
+}
 foreach pattern {u_miss_handler.flt_write* u_fault_log.entry[*][72]* u_csr_slave.csr_rdata[4]* \
                  u_csr_slave.csr_rdata[8]* u_csr_slave.csr_rdata[9]*} {
   foreach cell [get_cells -quiet $pattern] {

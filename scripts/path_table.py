@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--steady", action="append", default=[],
                         help="a group that may lose no more than --tolerance ps")
     parser.add_argument("--tolerance", type=float, default=0.5)
+    parser.add_argument("--floor", action="append", default=[],
+                        help="PREFIX@CORNER=PS: every group named PREFIX... keeps PS of slack at CORNER after the ECO")
     options = parser.parse_args()
     before = read_table(options.before)
     after = read_table(options.after)
@@ -40,6 +42,21 @@ def main():
                 failures.append(f"{key[0]} {key[1]}: not timed before and after")
             elif float(new) < float(old) - options.tolerance:
                 failures.append(f"{key[0]} {key[1]}: {old} ps before, {new} ps after")
+    for floor in options.floor:
+        name, value = floor.split("=")
+        prefix, corner = name.split("@")
+        rows = [(key, row) for key, row in after.items() if key[0].startswith(prefix) and key[1] == corner]
+        if not rows:
+            failures.append(f"{prefix}: no group at {corner} in {options.after}")
+            continue
+        timed = [(float(row["slack_ps"]), key) for key, row in rows if row["slack_ps"] != "absent"]
+        if len(timed) != len(rows):
+            failures.append(f"{prefix}: {len(rows) - len(timed)} groups not timed")
+        if timed:
+            worst, key = min(timed)
+            print(f"{prefix}: {len(rows)} groups, worst {worst:.1f} ps ({key[0]}, {key[1]})")
+            if worst < float(value):
+                failures.append(f"{key[0]} {key[1]}: {worst:.1f} ps, under {value} ps")
     for group in options.steady:
         if not any(key[0] == group for key in after):
             failures.append(f"{group}: not in {options.after}")
