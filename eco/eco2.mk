@@ -189,8 +189,8 @@ equivalence_eco2_b: $(ECO2_B_DIR)/5_3_antenna.odb $(ECO1_DIR)/1_synth.v
 
 # The spares of each layout: groups, ties, clocks, chains, keep-outs and
 # reach. The minimum is the number of groups that eco/eco2.tcl places.
-SPARES_MIN_A   ?= 82
-SPARES_MIN_B   ?= 82
+SPARES_MIN_A   ?= 83
+SPARES_MIN_B   ?= 83
 SPARES_CASE    ?= $(ECO2_DIR)/spares_case
 # Control spare flops stand only where the control chain segment has room
 # (five), so the reach from a control register is reported against 60 um.

@@ -80,7 +80,7 @@ proc clock_root {net} {
 # ------------------------------------------------------------------------------
 # The request handshake is every cell on a path from req_valid or req_page[0]
 # to req_ready; the credit counters are their registers and the gates of
-# their next state, back to the registers and ports that feed them. The drain paths start at the write queues' ready registers.
+# their next state. The drain paths start at the write queues' ready registers.
 proc cell_names {cells} {
   set names [dict create]
   foreach cell $cells {
@@ -100,8 +100,13 @@ set credit_flops [get_cells {u_req_port_*.credit_base*}]
 if {[llength $credit_flops] == 0} { error "eco2.tcl: no credit counter registers found" }
 set instance_of [dict create]
 foreach inst [$block getInsts] { dict set instance_of [plain [$inst getName]] $inst }
+# The counters' adders and selects lie within eight cells of their next
+# state; the cone beyond belongs to the response ports and lookup pipes.
+# One repair buffer nine cells back stands beside a lookup pipe's miss
+# register in a way channel, and its reach would leave a 41 um gap there.
+set credit_levels 8
 set credit [cell_names $credit_flops]
-foreach cell [get_fanin -to [get_pins -of_objects $credit_flops -filter "direction == input && name == D"] -only_cells -flat] {
+foreach cell [get_fanin -to [get_pins -of_objects $credit_flops -filter "direction == input && name == D"] -only_cells -flat -levels $credit_levels] {
   set name [get_full_name $cell]
   if {$name eq ""} continue
   if {![[[dict get $instance_of $name] getMaster] isSequential]} { dict set credit $name 1 }

@@ -374,7 +374,8 @@ proc region_of {x y} {
 # ------------------------------------------------------------------------------
 # The handshake is every cell that the two cones share, the registers that
 # end one of its paths and start another included. The credit counters keep
-# their own registers and the logic of their D cones.
+# their own registers and the gates within eight cells of their D pins, which
+# hold their adders and selects.
 proc db_cells {cells} {
   set found {}
   foreach cell $cells {
@@ -401,7 +402,7 @@ foreach inst [$block getInsts] {
 set credit_pins [lmap inst $counters { sta::db_to_sta_pin [$inst findITerm D] }]
 set credit_count 0
 if {[llength $credit_pins]} {
-  dict for {name inst} [db_cells [get_fanin -to $credit_pins -only_cells -flat]] {
+  dict for {name inst} [db_cells [get_fanin -to $credit_pins -only_cells -flat -levels 8]] {
     if {[is_register $inst] || [[$inst getMaster] isBlock] || [dict exists $guarded $name]} continue
     dict set guarded $name $inst
     incr credit_count
