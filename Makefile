@@ -22,6 +22,8 @@ CONFIG         ?= signoff/iommu.toml
 CONFIG_B       ?= signoff/iommu_b.toml
 CONFIG_ECO1    ?= signoff/iommu_eco1.toml
 CONFIG_B_ECO1  ?= signoff/iommu_b_eco1.toml
+CONFIG_ECO2    ?= signoff/iommu_eco2.toml
+CONFIG_B_ECO2  ?= signoff/iommu_b_eco2.toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 
@@ -31,21 +33,25 @@ SIGNOFF_FLAGS  ?=
 .PHONY: help test function function_eco1 signoff
 
 help:
-	@echo "make test        what CI runs: function checks, revision A's flow to routing and its checks, early sign-off and"
-	@echo "                 equivalence, revision B to routing with its check and the pin comparison, ECO 1 on revision A"
-	@echo "                 to routing with its check and equivalence, and revision A's views with ECO 1"
+	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
+	@echo "                 sign-off and equivalence, revision B with its check and the pin comparison, ECO 1 on revision A"
+	@echo "                 with its check, equivalence and clock case, and ECO 2 on revision A with its routed, floorplan"
+	@echo "                 and spare checks and equivalence"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
 	@echo "make eco1_a | eco1_b | picture_eco1_a | picture_eco1_b    ECO 1 (access type in the fault record) on each"
 	@echo "                 revision's routed 1.0 layout; eco1_checks runs the own checks of both, eco1_paths the paths"
-	@echo "                 before and after"
+	@echo "make eco2_a | eco2_b | picture_eco2_a | picture_eco2_b    ECO 2 (spare cells) on each revision's routed 1.1"
+	@echo "                 layout; eco2_checks runs the own checks of both, eco2_paths the paths before and after"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make mutant_proofs | mutant_proofs_case    proofs that the two surviving mutants change no output (outside CI)"
-	@echo "make views       hand-off views of both revisions with ECO 1, their port timing against the routed blocks and"
+	@echo "make mutant_proofs | mutant_proofs_eco1 | mutant_proofs_case    proofs that the two surviving mutants change no"
+	@echo "                 output, on release 1.0's and on the patched RTL (outside CI)"
+	@echo "make views       hand-off views of both revisions with ECO 2, their port timing against the routed blocks and"
 	@echo "                 a reading in OpenROAD"
-	@echo "make signoff     release 1.0's two revisions and both with ECO 1 from a clean build folder, the whole sign-off"
-	@echo "                 of each, the own checks and the views (SIGNOFF_FLAGS=--release for the release bars)"
+	@echo "make signoff     release 1.2 from a clean build folder, with 1.0 and 1.1 rebuilt and checked against their"
+	@echo "                 recorded DEFs, the whole sign-off of both revisions, the own checks and the views"
+	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2\" for all)"
 
 # Function checks need only the sources
 function:
@@ -56,29 +62,67 @@ function:
 function_eco1: eco1_sources
 	$(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1
 
-test: function function_eco1 flow-ci check_flow check_floorplan scan_shift early equivalence revision_b check_flow_b \
-  compare_pins eco1_a_route check_flow_eco1_a equivalence_eco1_a eco1_clock_case views_a port_table_case read_views_case
+# CI: the function checks run beside the layout chain, which builds revision
+# A, revision B, and ECO 1 and ECO 2 on revision A, each with its checks. The
+# function checks call the command directly, so that no two makes share a
+# stamp.
+TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b check_flow_b compare_pins \
+  eco1_a check_flow_eco1_a equivalence_eco1_a eco1_clock_case eco2_a_route check_flow_eco2_a equivalence_eco2_a \
+  check_floorplan_eco2_a check_spares_eco2_a check_spares_case
 
-# Release 1.0's revisions and both with ECO 1 rebuilt from nothing, the whole
-# sign-off of each, then the own checks of each and the views of the patched
-# revisions. The sign-off runs go one at a time: two side by side ran out of
-# memory in their rule checks with the views building (47 GB).
+test:
+	$(MAKE) eco1_sources
+	status=0; \
+	( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function \
+	  && $(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1; \
+	  echo $$? > build/test_function.status ) > build/test_function.log 2>&1 & \
+	$(MAKE) $(TEST_LAYOUT) || status=1; \
+	wait; cat build/test_function.log; \
+	test "$$(cat build/test_function.status)" = 0 || status=1; \
+	exit $$status
+
+# The delivered release is rebuilt from nothing with the releases it starts
+# from, whose final DEFs must equal the signed-off ones recorded in runs/.
+# Each release's two revisions are signed off side by side, then the own
+# checks and the views run. SIGNOFF_RELEASES="1.0 1.1 1.2" also signs off
+# the earlier releases, one release at a time: more than two runs at once
+# ran out of memory (47 GB).
+SIGNOFF_RELEASES ?= 1.2
+RELEASE_DEFS     ?= runs/release_defs.sha256
+RUNS_1.0          = iommu-a:$(CONFIG) iommu-b:$(CONFIG_B)
+RUNS_1.1          = iommu-a-eco1:$(CONFIG_ECO1) iommu-b-eco1:$(CONFIG_B_ECO1)
+RUNS_1.2          = iommu-a-eco2:$(CONFIG_ECO2) iommu-b-eco2:$(CONFIG_B_ECO2)
+CHECKS_1.0        = check_flow check_floorplan scan_shift check_slvt unknowns unknowns_netlist early_ir equivalence \
+                    check_flow_b check_floorplan_b scan_shift_b check_slvt_b unknowns_netlist_b early_ir_b equivalence_b \
+                    compare_pins
+CHECKS_1.1        = eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths
+CHECKS_1.2        = eco2_checks eco2_paths
+
 signoff:
-	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR)
+	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR)
 	$(MAKE) gds picture
 	$(MAKE) revision_b picture_b
 	$(MAKE) eco1_synth eco1_a eco1_b picture_eco1_a picture_eco1_b
+	$(MAKE) eco2_a eco2_b picture_eco2_a picture_eco2_b
+	sha256sum --check --strict $(RELEASE_DEFS)
 	mkdir -p build/signoff
 	status=0; \
-	for run in iommu-a:$(CONFIG) iommu-b:$(CONFIG_B) iommu-a-eco1:$(CONFIG_ECO1) iommu-b-eco1:$(CONFIG_B_ECO1); do \
-	  $(SIGNOFF) run $${run#*:} $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$${run%%:*} \
-	    2>&1 | tee build/signoff/$${run%%:*}.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  runs="$$(case $$release in 1.0) echo '$(RUNS_1.0)';; 1.1) echo '$(RUNS_1.1)';; 1.2) echo '$(RUNS_1.2)';; esac)"; \
+	  test -n "$$runs" || { echo "signoff: no release $$release"; exit 1; }; \
+	  for run in $$runs; do \
+	    ( $(SIGNOFF) run $${run#*:} $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$${run%%:*} \
+	      > build/signoff/$${run%%:*}.log 2>&1; echo $$? > build/signoff/$${run%%:*}.status ) & \
+	  done; \
+	  wait; \
+	  for run in $$runs; do \
+	    tail -n 1 build/signoff/$${run%%:*}.log; \
+	    test "$$(cat build/signoff/$${run%%:*}.status)" = 0 || status=1; \
+	  done; \
 	done; \
-	$(MAKE) check_flow check_floorplan scan_shift check_slvt unknowns unknowns_netlist early_ir equivalence || status=1; \
-	$(MAKE) check_flow_b check_floorplan_b scan_shift_b check_slvt_b unknowns_netlist_b early_ir_b equivalence_b \
-	  compare_pins || status=1; \
-	$(MAKE) eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths || status=1; \
-	$(MAKE) views || status=1; \
-	tail -n 1 build/signoff/iommu-a.log build/signoff/iommu-b.log build/signoff/iommu-a-eco1.log \
-	  build/signoff/iommu-b-eco1.log; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  checks="$$(case $$release in 1.0) echo '$(CHECKS_1.0)';; 1.1) echo '$(CHECKS_1.1)';; 1.2) echo '$(CHECKS_1.2)';; esac)"; \
+	  $(MAKE) $$checks || status=1; \
+	done; \
+	$(MAKE) views port_table_case read_views_case || status=1; \
 	exit $$status

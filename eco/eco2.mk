@@ -291,4 +291,4 @@ eco2_paths:
 # Each downsized cell keeps 40 ps of setup slack at the slow corner on its
 # worst path as sign-off times it: the 50 ps margin of the recovery, less
 # the layout tool's spread against sign-off on paths away from the ports.
-ECO2_FLOOR = $$(test $$revision = b && echo '--floor resized@slow=40')
+ECO2_FLOOR = $$(test $$revision$$corner = bslow && echo '--floor resized@slow=40')

@@ -7,6 +7,7 @@
 # or a time-out.
 
 FORMAL_DIR     ?= build/formal
+MUTANT_RTL_DIR ?= rtl
 SBY            ?= sby
 FORMAL_TIMEOUT ?= 3600
 
@@ -41,6 +42,15 @@ endef
 
 mutant_proofs: head_age_proof record3_proof
 
+# The same proofs on the RTL with ECO 1's patch. The jobs read the package,
+# the response port and the maintenance unit from rtl/, which the patch
+# leaves as they are; the mutated copies come from the patched RTL.
+.PHONY: mutant_proofs_eco1
+mutant_proofs_eco1: eco1_sources
+	for file in iommu_pkg.sv rsp_port.sv maintenance.sv; do \
+	  cmp rtl/$$file $(ECO1_SRC)/rtl/$$file || { echo "mutant_proofs_eco1: the patch changes $$file"; exit 1; }; done
+	$(MAKE) --no-print-directory mutant_proofs MUTANT_RTL_DIR=$(ECO1_SRC)/rtl FORMAL_DIR=build/formal-eco1
+
 mutant_proofs_case: head_age_case record3_case
 
 # ------------------------------------------------------------------------------
@@ -52,7 +62,7 @@ mutant_proofs_case: head_age_case record3_case
 HEAD_AGE_DIR   := $(FORMAL_DIR)/head_age
 
 head_age_proof:
-	$(call mutant_copy,formal/rsp_port_head_age_bit1.sed,rtl/rsp_port.sv,rsp_port,$(HEAD_AGE_DIR)/proof/rsp_port_mutant.sv)
+	$(call mutant_copy,formal/rsp_port_head_age_bit1.sed,$(MUTANT_RTL_DIR)/rsp_port.sv,rsp_port,$(HEAD_AGE_DIR)/proof/rsp_port_mutant.sv)
 	@$(call formal_run,formal/rsp_port_mutant.sby,$(HEAD_AGE_DIR)/proof/sby,); \
 	$(call formal_expect_pass,$(HEAD_AGE_DIR)/proof/sby,rsp_port with head_age bit 1 inverted)
 
@@ -74,7 +84,7 @@ RECORD3_FACTS  := release free alloc
 # $(call record3_sources,WORK,SHADOW_SED): the miss handler with the check, and the copy of record 3
 define record3_sources
 	@mkdir -p $(1)
-	sed 's/^endmodule$$/`include "record3_check.svh"\nendmodule/' rtl/miss_handler.sv > $(1)/miss_handler.sv
+	sed 's/^endmodule$$/`include "record3_check.svh"\nendmodule/' $(MUTANT_RTL_DIR)/miss_handler.sv > $(1)/miss_handler.sv
 	@grep -q '^`include "record3_check.svh"$$' $(1)/miss_handler.sv || { echo "no check in $(1)/miss_handler.sv"; exit 1; }
 	sed $(if $(2),-f $(2),-e '') formal/record_shadow.sv > $(1)/record_shadow.sv
 	@if [ -n "$(2)" ] && cmp -s formal/record_shadow.sv $(1)/record_shadow.sv; then echo "$(2) left the copy unchanged"; exit 1; fi

@@ -37,6 +37,25 @@ iommu-a-eco1,setup_slack_ns,0.003814
 iommu-a-eco1,synth_cells,80847
 iommu-a-eco1,timed_endpoints,81667
 iommu-a-eco1,wire_length_um,1.20786e+06
+iommu-a-eco2,bench_cycles,14127
+iommu-a-eco2,bench_hit_latency_cycles,6
+iommu-a-eco2,bench_hit_translations_per_kcycle,2000
+iommu-a-eco2,bench_random_hit_translations_per_kcycle,1747
+iommu-a-eco2,bench_rehash_turnaround_cycles,4
+iommu-a-eco2,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-eco2,cell_area_um2,15041.1
+iommu-a-eco2,core_area_um2,72658.6
+iommu-a-eco2,die_area_um2,73920
+iommu-a-eco2,excepted_endpoints,1408
+iommu-a-eco2,exceptions,7
+iommu-a-eco2,hold_slack_ns,0.00677
+iommu-a-eco2,max_delays_ns,0.851
+iommu-a-eco2,period_ns,0.851
+iommu-a-eco2,power_mw,251.363
+iommu-a-eco2,setup_slack_ns,0.003814
+iommu-a-eco2,synth_cells,80847
+iommu-a-eco2,timed_endpoints,81833
+iommu-a-eco2,wire_length_um,1.21155e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
@@ -75,3 +94,22 @@ iommu-b-eco1,setup_slack_ns,0.012348
 iommu-b-eco1,synth_cells,80847
 iommu-b-eco1,timed_endpoints,81667
 iommu-b-eco1,wire_length_um,1.20432e+06
+iommu-b-eco2,bench_cycles,14127
+iommu-b-eco2,bench_hit_latency_cycles,6
+iommu-b-eco2,bench_hit_translations_per_kcycle,2000
+iommu-b-eco2,bench_random_hit_translations_per_kcycle,1747
+iommu-b-eco2,bench_rehash_turnaround_cycles,4
+iommu-b-eco2,bench_walks_per_walker_per_round_trip_milli,836
+iommu-b-eco2,cell_area_um2,14952.8
+iommu-b-eco2,core_area_um2,66218.4
+iommu-b-eco2,die_area_um2,67452
+iommu-b-eco2,excepted_endpoints,1408
+iommu-b-eco2,exceptions,7
+iommu-b-eco2,hold_slack_ns,0.006272
+iommu-b-eco2,max_delays_ns,0.851
+iommu-b-eco2,period_ns,0.851
+iommu-b-eco2,power_mw,251.373
+iommu-b-eco2,setup_slack_ns,0.012227
+iommu-b-eco2,synth_cells,80847
+iommu-b-eco2,timed_endpoints,81833
+iommu-b-eco2,wire_length_um,1.20824e+06

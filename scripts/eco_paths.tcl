@@ -68,15 +68,22 @@ worst drain_from_wq_ready -from $write_queue
 set credit [get_pins -quiet -of_objects [get_cells -quiet {u_req_port_*.credit_base*}] -filter "direction == input && name == D"]
 if {[llength $credit]} { worst credit_counters -to $credit } else { puts $stream [format "credit_counters\t%s\tabsent\t\t" $corner] }
 
-# Each cell that an ECO downsized, by its worst path through its output
+# Each cell that an ECO downsized, by the worst slack through its output pin;
+# its path's ends are not looked up, which would take a search a cell.
+set property [dict get {max slack_max min slack_min} $side]
 if {[info exists ::env(PATHS_CELLS)] && $::env(PATHS_CELLS) ne ""} {
   set cells_file [open $::env(PATHS_CELLS)]
   while {[gets $cells_file line] >= 0} {
     if {[lindex $line 0] ne "resized"} continue
     set name [string map {\\ {}} [lindex $line 1]]
-    set output [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
-    if {[llength $output] == 0} { error "eco_paths.tcl: downsized cell $name is not found" }
-    worst "resized $name" -through $output
+    set driver_pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+    if {[llength $driver_pin] != 1} { error "eco_paths.tcl: downsized cell $name is not found" }
+    set slack [get_property $driver_pin $property]
+    if {$slack eq "" || $slack > 1e6} {
+      puts $stream [format "resized %s\t%s\tabsent\t\t" $name $corner]
+    } else {
+      puts $stream [format "resized %s\t%s\t%.1f\t\t" $name $corner $slack]
+    }
   }
   close $cells_file
 }

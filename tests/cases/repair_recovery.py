@@ -2,9 +2,11 @@
 # ==============================================================================
 # repair_recovery.py : area file crediting only post-placement repair buffers
 # ==============================================================================
-# Writes revision B's area file with its downsized cells replaced by as many
-# buffers that repair added after placement, each claimed as a BUFx4 brought
-# down to its present size. The floorplan check must refuse every one.
+# Writes revision B's area file with its downsized cells replaced by buffers
+# that repair added after placement, as many as there are up to their count,
+# each claimed as a BUFx12f brought down to its present size. Clock tree
+# buffers are left out. The floorplan
+# check must refuse every one.
 import re
 import sys
 
@@ -25,19 +27,20 @@ with open(def_file) as stream:
         elif line.startswith("END COMPONENTS"):
             break
         elif in_components:
-            match = re.match(r"\s*-\s+(\S+)\s+(BUFx2_ASAP7_75t_\S+)", line)
-            if match and match.group(1) not in placed:
+            match = re.match(r"\s*-\s+(\S+)\s+(BUFx\w+_ASAP7_75t_\S+)", line)
+            if match and match.group(1) not in placed and not match.group(1).startswith("clkbuf"):
                 repair.append((match.group(1), match.group(2)))
 
 with open(area_file) as stream:
     lines = stream.read().splitlines()
 resized = [line for line in lines if line.startswith("resized ")]
-if len(repair) < len(resized):
-    sys.exit(f"repair_recovery.py: {len(repair)} repair buffers for {len(resized)} downsized cells")
+if not repair:
+    sys.exit("repair_recovery.py: no buffer that placement never saw")
 
 print("# Case of tests/cases/repair_recovery.py: repair buffers offered as recovery")
 for line in lines:
     if not line.startswith("resized ") and not line.startswith("#"):
         print(line)
 for name, master in repair[:len(resized)]:
-    print(f"resized {name} {master.replace('BUFx2', 'BUFx4')} {master}")
+    claimed = re.sub(r"BUFx\w+?_", "BUFx12f_", master, count=1)
+    print(f"resized {name} {claimed} {master}")
