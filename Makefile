@@ -34,9 +34,9 @@ SIGNOFF_FLAGS  ?=
 
 help:
 	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
-	@echo "                 sign-off and equivalence, revision B with its check and the pin comparison, ECO 1 on revision A"
-	@echo "                 with its check, equivalence and clock case, and ECO 2 on revision A with its routed, floorplan"
-	@echo "                 and spare checks and equivalence"
+	@echo "                 sign-off and equivalence, revision B with the pin comparison, ECO 1 on revision A with its"
+	@echo "                 clock case, ECO 2 on revision A with its routed, floorplan and spare checks and equivalence,"
+	@echo "                 and the rebuilt DEFs against the signed-off ones"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
@@ -63,12 +63,14 @@ function_eco1: eco1_sources
 	$(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1
 
 # CI: the function checks run beside the layout chain, which builds revision
-# A, revision B, and ECO 1 and ECO 2 on revision A, each with its checks. The
-# function checks call the command directly, so that no two makes share a
-# stamp.
-TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b check_flow_b compare_pins \
-  eco1_a check_flow_eco1_a equivalence_eco1_a eco1_clock_case eco2_a_route check_flow_eco2_a equivalence_eco2_a \
-  check_floorplan_eco2_a check_spares_eco2_a check_spares_case
+# A, revision B, and ECO 1 and ECO 2 on revision A, two targets at a time.
+# Revision A and ECO 2 on it get the routed checks and the equivalence proof;
+# revision B and ECO 1 are held to their signed-off DEFs instead. The function
+# checks call the command directly, so that no two makes share a stamp.
+TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b compare_pins eco1_a \
+  eco1_clock_case eco2_a check_flow_eco2_a equivalence_eco2_a check_floorplan_eco2_a check_spares_eco2_a \
+  check_spares_case
+TEST_DEFS   = build/iommu/6_final.def build/iommu_b/6_final.def build/iommu_eco1/6_final.def build/iommu_eco2/6_final.def
 
 test:
 	$(MAKE) eco1_sources
@@ -76,10 +78,27 @@ test:
 	( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function \
 	  && $(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1; \
 	  echo $$? > build/test_function.status ) > build/test_function.log 2>&1 & \
-	$(MAKE) $(TEST_LAYOUT) || status=1; \
+	$(MAKE) -j2 $(TEST_LAYOUT) || status=1; \
+	$(MAKE) release_defs RELEASE_DEFS_CHECKED="$(TEST_DEFS)" release_defs_case || status=1; \
 	wait; cat build/test_function.log; \
 	test "$$(cat build/test_function.status)" = 0 || status=1; \
 	exit $$status
+
+# Rebuilt final DEFs against those of the signed-off releases
+RELEASE_DEFS_CHECKED ?= $(shell sed -n 's/^[0-9a-f]*  //p' $(RELEASE_DEFS))
+
+.PHONY: release_defs release_defs_case
+release_defs:
+	grep -F -f <(printf '  %s\n' $(RELEASE_DEFS_CHECKED)) $(RELEASE_DEFS) > build/release_defs.sha256
+	test $$(wc -l < build/release_defs.sha256) -eq $(words $(RELEASE_DEFS_CHECKED))
+	sha256sum --check --strict build/release_defs.sha256
+
+# The comparison must refuse a record with one digit changed.
+release_defs_case:
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASE_DEFS) > build/release_defs_case.sha256
+	@if sha256sum --check --strict build/release_defs_case.sha256 > build/release_defs_case.log 2>&1; then \
+	  echo "the DEF comparison accepted a changed checksum"; exit 1; fi
+	@grep -q 'FAILED' build/release_defs_case.log && echo "the DEF comparison rejects a changed checksum"
 
 # The delivered release is rebuilt from nothing with the releases it starts
 # from, whose final DEFs must equal the signed-off ones recorded in runs/.
@@ -104,7 +123,7 @@ signoff:
 	$(MAKE) revision_b picture_b
 	$(MAKE) eco1_synth eco1_a eco1_b picture_eco1_a picture_eco1_b
 	$(MAKE) eco2_a eco2_b picture_eco2_a picture_eco2_b
-	sha256sum --check --strict $(RELEASE_DEFS)
+	$(MAKE) release_defs
 	mkdir -p build/signoff
 	status=0; \
 	for release in $(SIGNOFF_RELEASES); do \

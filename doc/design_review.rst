@@ -11,8 +11,9 @@ The Karonga-IOMMU architecture plan was reviewed before design work by working c
 faults that could be shown with a failing case were reported. Findings R1 to R13 come from the first review, R14
 to R18 from a second review of the plan as fixed. R19 to R21 were found while the revision B cut was built, and R22 to R25, with R21 again, by a review of the
 revision B section of the plan against the requirements alone. R26 to R37 come from a review of the ECO 1 section of
-the plan, against the requirements and the changed interface specification alone. Each fix
-is part of the Karonga-IOMMU design plan.
+the plan, against the requirements and the changed interface specification alone. S1 to S5 come from a review of
+the ECO 2 section of the plan (spare cells, paid for by area recovery) against the requirements and the released
+design alone. Each fix is part of the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
 covers the finding. Section 2 gives the state of each finding in the design as built. The findings are listed in the
@@ -188,6 +189,33 @@ R37    Integrators need the register    minor     The integration notes give the
        names, the views per revision,             change, the empty-log value and
        the empty-log value and the                ``ID`` (0x00000204 in both
        ``ID`` value.                              revisions).
+S1     Revision B cannot pay for its    serious   Recovery counts only as the drop    Floorplan check of both revisions
+       spares: 90 groups take 98 um2              of a placed cell below its size in  with the area file (r28), and its
+       against 4.4 um2 of room, and a             revision A's placed database, and   case that offers repair buffers
+       repair buffer downsized after              the floorplan check credits each    added after placement, which it
+       placement frees nothing in the             cell itself from the area file.     rejects.
+       count, so B reads 64.16%.                  Revision A gets none.
+S2     About 100 unchained spare flops  serious   Every spare flop is stitched into   Floorplan and scan check, spare
+       fail the scan check, and a                 the chains, lengths within one, D   check and scan shift simulation of
+       spare used by a fix would be an            tied low; ``logic`` is left out of  all 16 chains on both revisions
+       unscanned functional flop.                 the frozen keep, and equivalence    (r28).
+                                                  proves the function.
+S3     A 0.5 ps bar on worst slack      serious   Only touched nets are rerouted,     ``make eco2_paths`` and sign-off's
+       fails in B: ECO 1 moved B's                leaves keep their wires and gain a  slack check on both revisions (r28,
+       worst path by 1.0 ps with 1,450            stub, groups keep 10 um from the    r29).
+       rerouted nets, and recovery                handshake and the credit counters,
+       reroutes thousands.                        no recovery in A; bars of 0.5 ps
+                                                  in A and 2 ps in B.
+S4     A core clock spare flop on an    serious   The groups nearest the control      Spare check: each flop's domain and
+       AXI4-Lite path must arrive by              registers take a flop on the gated  the reach from each control
+       827 ps after a launch in the               control clock.                      register to a control flop (r28).
+       middle of a control cycle, a 24
+       ps miss, and samples twice per
+       control cycle.
+S5     The way channels run 85 um       serious   Groups in channel rows without      Spare check: largest gap along each
+       unbroken; with hold-buffer rows            hold buffers, at least one every    channel and reach by region on both
+       barred a comparator is 43 um               30 um.                              revisions (r28).
+       from any group.
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built
@@ -258,4 +286,17 @@ R34    Sign-off counts 0 cells moved in both patched revisions (r27).
 R35    The equivalence proofs pass, and the patched bench reads ``FAULT_INFO`` after pops at each phase.
 R36    Every new register meets setup by at least 39.1 ps and hold by at least 36.1 ps (r25).
 R37    The integration notes, section 12, give the change for the integrator.
+S1     Revision B downsizes 1,515 placed ``OAI22x1`` cells to ``OAI22xp5`` (88.35 um2), and the floorplan
+       check reads 64.00% placed against 91.23 um2 of spares and delay cells; revision A reads 57.94%
+       without recovery. The check rejects the repair-buffer case (r28).
+S2     The 83 spare flops of each revision are chained, the chains hold 1,192 and 1,193 flops, and all 16
+       shift (r28).
+S3     Sign-off reads setup +3.8 ps and hold +6.8 ps in revision A (release 1.1: +3.8 and +6.3 ps), and
+       +12.2 ps and +6.3 ps in revision B (+12.3 and +6.5 ps). The handshake keeps its slack to 0.1 ps in
+       both revisions, and every downsized cell keeps at least 198 ps at the slow corner (r28, r29).
+S4     Five groups, nearest the control registers in the north band, the notch channel and the east leg,
+       carry a control clock flop. The control flops stand only where the control chain segment has room,
+       and the farthest control register is 53.6 um from one (r28). Listed as a weakness.
+S5     Each way channel holds three or four groups, the largest gap along a channel is 28.9 um, and the
+       channels' largest reach is 20.9 um (r28).
 =====  =================================================================================================

@@ -14,10 +14,12 @@ root-port block. Both revisions have the same netlist, macros and pins, except t
 move north with its edge. Revision A passed the whole sign-off in run r21 and revision B in run r22, on the layouts
 of runs r17 and r20, and both passed again at the release bars in the release run r24 (release 1.0, commit fbf5320).
 Release 1.1 delivers both revisions with ECO 1, which adds the access type to the fault record and changes nothing
-at the pins (section 12).
+at the pins (section 12). Release 1.2 adds ECO 2, groups of spare cells for fixes in metal only, and changes
+nothing at the pins either (sections 13 and 14).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
-Karonga-IOMMU design plan, whose section 12 describes revision B and section 13 ECO 1. Both outlines are fixed.
+Karonga-IOMMU design plan, whose section 12 describes revision B, section 13 ECO 1 and section 14 ECO 2. Both
+outlines are fixed.
 
 Coordinate frame
 ----------------
@@ -361,24 +363,25 @@ Test pins and scan chains
 
 The block has 16 scan chains, with ``scan_in[n]`` and ``scan_out[n]`` at the ends of chain n. The flops were swapped
 for scan flops after the floorplan and stitched by location after the first global placement (design plan, section
-6.4). The four flops of the reset synchronizers are the only flops outside the chains. ECO 1 added its 17 flops to
-the chains, and the scan check of both revisions with ECO 1 (r25) found the chains given in the following table,
-with the same order in both revisions. In release 1.0, chains 0 to 6 held 1,187 flops and chains 7 to 15 held 1,186.
+6.4). The four flops of the reset synchronizers are the only flops outside the chains. ECO 1 added its 17 flops and
+ECO 2 its 83 spare flops to the chains, and the scan check of both revisions with ECO 2 (r28) found the chains given
+in the following table, with the same order in both revisions. In release 1.1, chains 0, 1, 4, 8, 10, 11, 13 and 14
+held 1,187 flops and the others 1,188; in release 1.0, chains 0 to 6 held 1,187 flops and chains 7 to 15 held 1,186.
 
 =================================  ======  ==========  ============================
 Chains                             Count   Flops each  ``scan_out`` against
                                                        ``scan_in``
 =================================  ======  ==========  ============================
-0, 1, 4, 8, 10, 11, 13, 14         8       1,187       Inverted
-2, 3, 5, 6, 7, 9, 12, 15           8       1,188       Not inverted
-All                                16      19,000
+8, 10, 11, 13, 14                  5       1,192       Not inverted
+0 to 7, 9, 12, 15                  11      1,193       Inverted
+All                                16      19,083
 =================================  ======  ==========  ============================
 
 The scan flops (SDFH) have only an inverted output, so every flop inverts the bit it passes on. The inverters on the
 links come in pairs in every chain, so a chain inverts exactly when its length is odd. The test program must take
 this polarity into account for each flop as well.
 
-Shift runs on ``clk`` with a 10 ns tester clock, and a pattern load takes 1,188 cycles, 11.9 us. The control
+Shift runs on ``clk`` with a 10 ns tester clock, and a pattern load takes 1,193 cycles, 11.9 us. The control
 registers shift on the same tree through the open clock gate, so the chains need no lockup latches. Sign-off met
 setup in scan shift by 3.83 ns (r21) and 3.84 ns (r22) at the slow corner, and hold by 6.3 ps and 6.5 ps at the fast
 corner. The scan shift simulation of each routed netlist shifted all 16 chains and passed (r17, r20). During shift
@@ -426,9 +429,10 @@ The following figures and checks carry caveats that the chip's integration must 
 Hand-off views
 ==============
 
-``make views`` writes the views of each revision with ECO 1 from its final routed database, revision A's into
-``build/iommu_eco1/views`` and revision B's into ``build/iommu_b_eco1/views``. ``make views VIEWS_A_DIR=build/iommu
-VIEWS_B_DIR=build/iommu_b`` writes release 1.0's. They are build products and are not kept in the repository, and
+``make views`` writes the views of each revision with ECO 2 from its final routed database, revision A's into
+``build/iommu_eco2/views`` and revision B's into ``build/iommu_b_eco2/views``. ``VIEWS_A_DIR`` and ``VIEWS_B_DIR``
+give an earlier release's (``build/iommu_eco1`` and ``build/iommu_b_eco1`` for 1.1, ``build/iommu`` and
+``build/iommu_b`` for 1.0). They are build products and are not kept in the repository, and
 ``make signoff`` builds them last.
 The views are given in the following table.
 
@@ -598,3 +602,74 @@ Hand-off views                  Rewritten from the patched databases, with model
 
 Software tells the versions apart by ``ID[15:8]``: with 0x01, ``FAULT_INFO[4]`` reads 0 whatever the access type.
 
+Spare cells
+===========
+
+Both revisions carry 83 groups of spare cells for fixes in metal only (design plan, section on ECO 2). Each group
+``spare_NNN`` holds two each of ``NAND2xp33``, ``NOR2xp33`` and ``INVxp33``, one each of ``AOI22xp33``,
+``OAI21xp33``, ``XOR2xp5`` and ``BUFx2``, one scan flop ``SDFHx1`` and one ``TIELOx1``, all LVT. Every input of the
+group, the flop's D included, is held low by the tie cell's net ``spare_NNN_tie``. Gate outputs are unconnected.
+Each flop is clocked from a leaf of the core clock (78 groups) or of the gated control clock (5 groups, nearest the
+control registers), as the only spare flop on that leaf, and stands in a scan chain. The groups stand on a 20 um
+grid and at most 30 um apart along each way channel, and none within 10 um of the request handshake or the credit
+counters. The largest distance from a standard cell to the nearest spare of a type, by region, is given in the
+following table as the range over the nine types (spare check, r28). The grid points that the keep-outs of the handshake and the credit counters
+barred, one in the south band and eight in the east leg, leave the largest reaches there.
+
+================  ===============  ===============
+Region            Revision A (um)  Revision B (um)
+================  ===============  ===============
+Way channels      17.2 to 20.9     17.2 to 20.9
+North band        17.8 to 19.1     17.8 to 19.1
+Walker strip      25.4 to 26.3     25.4 to 26.3
+Notch channel     35.1 to 36.7     35.1 to 36.7
+South band        40.7 to 43.4     42.4 to 46.1
+East leg          43.8 to 46.1     43.8 to 46.1
+Other rows        58.2 to 60.1     44.2 to 46.3
+================  ===============  ===============
+
+Revision A's other rows include its strip, where no spare may stand.
+
+The inventory of each layout is ``eco2_spares.tsv`` in its build folder (name, cell, place, group, region, clock
+domain and chain), written by the script that placed the spares. The chip's ECO engineer finds the spares in the
+database by query, for example in OpenROAD:
+
+.. code-block:: tcl
+
+   # groups within 30 um of a cell, nearest first
+   set here [[[ord::get_db_block] findInst $name] getLocation]
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+     lassign [$inst getLocation] x y
+     set reach [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+     if {$reach < [ord::microns_to_dbu 30]} { lappend found [list $reach $group $kind [$inst getName]] }
+   }
+   lsort -integer -index 0 $found
+
+A fix that uses a spare gate disconnects the inputs that it needs from ``spare_NNN_tie`` and connects its own nets,
+connects the output, and leaves the tie cell in place for the inputs that stay unused. A fix that uses the flop
+moves D from the tie net to its data, keeps CLK, SE, SI and QN as they are, and so stays in its chain and on its
+clock. Only the nets whose pins change are routed again, in metal, and the base layers stay as they are. The spare
+flops on the control clock are listed in the inventory with clock ``control``, and only those may take a fix in
+the AXI4-Lite domain: a core clock flop there would launch in the middle of a control cycle.
+
+Changes in release 1.2
+======================
+
+Release 1.2 is ECO 2 on both revisions of release 1.1: 83 groups of spare cells in each (section 13), and in
+revision B 1,515 cells downsized where they stand to pay for them. The function, the registers and the pins do not
+change, and sign-off's frozen check holds the following against release 1.1 (r29).
+
+==============================  ===================================================================================
+Item                            Change from release 1.1
+==============================  ===================================================================================
+Ports, pin shapes, outline      None. The abstract, the pin tables of section 6 and the bump plan stand.
+Placement                       No released cell moved. 1,004 cells were added (996 spares and 8 delay cells on new
+                                scan links), 1,515 cells in revision B took a smaller size in place, and 919 (A) and
+                                4,929 (B) nets were routed again.
+Clock tree                      Unchanged but for 83 new sinks, the spare flops, one on each of 83 leaf nets
+Scan chains                     The spare flops joined the chains, which hold 1,192 and 1,193 flops (section 8)
+Timing                          Sign-off's worst setup is +3.8 ps (A) and +12.2 ps (B), hold +6.8 ps and +6.3 ps.
+                                Clock slew at the registers is 53.8 ps and 56.2 ps at the typical corner.
+Static drop                     Unchanged: 2.65% in revision A, 2.14% in revision B
+==============================  ===================================================================================

@@ -918,6 +918,125 @@ timing of revision A, which reads sign-off's +3.8 ps within 1.3 ps) and the drai
 part of the patch. Their slack and that of each new register are timed before and after as sign-off times them
 (``make eco1_paths``), which fails if the handshake loses more than 0.5 ps.
 
+ECO 2: spare cells
+==================
+
+ECO 2 adds groups of spare cells to both revisions of release 1.1, so that a logic fix found after the base layers
+are fixed can be made in metal only. The function does not change: the RTL, the testbench and its patch are those
+of release 1.1. It is a script on each revision's routed 1.1 database (``make eco2_a``, ``make eco2_b``, into
+``build/iommu_eco2/`` and ``build/iommu_b_eco2/``), and releases 1.0 and 1.1 stay buildable as released.
+
+Groups
+------
+
+A group holds the cells that a late control fix needs, at their smallest drive, as given in the following table.
+
+======================  =====  ===============================  =========================================
+Cell                    Count  Instance name                    Connection
+======================  =====  ===============================  =========================================
+NAND2xp33               2      ``spare_NNN_nand2_0``, ``_1``    inputs on the group's tie net
+NOR2xp33                2      ``spare_NNN_nor2_0``, ``_1``     inputs on the group's tie net
+INVxp33                 2      ``spare_NNN_inv_0``, ``_1``      input on the group's tie net
+AOI22xp33               1      ``spare_NNN_aoi22``              inputs on the group's tie net
+OAI21xp33               1      ``spare_NNN_oai21``              inputs on the group's tie net
+XOR2xp5                 1      ``spare_NNN_xor2``               inputs on the group's tie net
+BUFx2                   1      ``spare_NNN_buf``                input on the group's tie net
+SDFHx1                  1      ``spare_NNN_flop``               D on the tie net, CLK on a clock leaf,
+                                                                SE on the scan enable tree, SI and QN in a
+                                                                scan chain
+TIELOx1                 1      ``spare_NNN_tielo``              drives ``spare_NNN_tie``
+======================  =====  ===============================  =========================================
+
+A group takes 1.0935 um\ :sup:`2`. Gate outputs stay unconnected, and the flop's QN drives only the next scan input.
+All cells are LVT.
+
+Placement
+---------
+
+Groups stand on a 20 um grid over the standard-cell rows, and the eight way-channel stretches (two stacked slices
+each, 85 um long) get groups of their own at most 30 um apart and from either end, in rows that hold no
+macro-input hold buffer. No spare cell stands over a macro or within its 1 um halo, in revision B's strip, across
+the walker strip's edge, or within 10 um of a cell of the request handshake (every cell on a path from
+``req_valid`` or ``req_page[0]`` to ``req_ready``) or of the response credit counters (the ``credit_base``
+registers and the gates within eight cells of their next state, which hold the counters' adders and selects). The
+script places each cell at the nearest free site itself, with every released cell where it is, so no released cell
+moves. A grid point with no room for its whole group within 10 um is given up. The result is 83 groups in each
+revision, as given in the following table.
+
+======================================  ==========  ==========
+Item                                    Revision A  Revision B
+======================================  ==========  ==========
+Groups on the grid                      57          57
+Groups in the way channels              26          26
+Grid points given up (keep-outs)        9           9
+Flops on the control clock              5           5
+Spare cells                             996         996
+Delay cells on new scan links           8           8
+======================================  ==========  ==========
+
+The plan's estimate of about 100 groups counted revision A's strip and the room beside the credit counters in the
+east leg, where the 10 um reach bars most sites.
+
+Clocks and scan
+---------------
+
+Each spare flop joins, as a new sink, the clock leaf net of the nearest register of its domain whose leaf has no
+spare flop yet and clocks no handshake or credit counter register, so that a fix that uses it needs no clock buffer.
+One leaf takes one stub at most: an early version hung five spare flops on one leaf of the walker strip, whose
+sinks then came 9 ps later and whose scan links lost 12 ps of hold (run r28). The groups nearest the control
+registers take a flop on the gated control clock. Control registers stand in the north band and in the east leg,
+and control flops can stand only where a control register's link comes from another, which is the end of one
+chain, so the five groups that serve the most control registers get them.
+
+Every spare flop enters a chain in front of a flop of its own domain, whose link also comes from its domain, never
+behind a scan input. Each chain has room up to its share of the new total, the flops take the cheapest rooms first,
+and pairs then trade chains while that shortens their links. The chains end at 1,192 and 1,193 flops, and the
+longest new link is 169 um. A new link with less than 10 ps of hold slack on the released parasitics takes a delay
+cell at its scan input, which leaves 5 ps beyond the flow's hold margin for the wires that the router adds.
+
+Area recovery in revision B
+---------------------------
+
+The floorplan check counts revision A's placed content and each ECO's own cells over the revision's core, so the
+spares need room that revision B lacks. The budget is given in the following table.
+
+==================================================  ==============  ==============
+Item (um\ :sup:`2`)                                 Revision A      Revision B
+==================================================  ==============  ==============
+Placed content of release 1.0                       38,467          38,467
+ECO 1's own cells                                   18.17           18.17
+Limit of the target (58% and 64% of the core)       38,617          38,489.6
+Spares and delay cells of ECO 2                     91.23           91.23
+Recovered by downsizing                             0               88.35
+Counted content, utilization                        38,576.4        38,488.0
+                                                    (57.94%)        (64.00%)
+==================================================  ==============  ==============
+
+Revision B downsizes placed cells where they stand: an ``OAI22x1`` becomes ``OAI22xp5`` (0.0583 um\ :sup:`2` less),
+with its left edge kept. A cell is taken only while it has the size it had in revision A's placed database, since
+only a drop below that size counts, and never a clock tree cell, a macro-input hold buffer, a cell of the
+handshake, of the credit counters or of the drain paths from ``wq_ready``. A downsized cell must keep 50 ps of setup
+slack at the slow corner on every path through it and 10 ps of hold slack on its own pins and on the drivers of its
+inputs, timed on the released parasitics. At 50 ps a resized path stays far from the worst paths (+12.3 ps in
+sign-off) whatever its rerouted nets add. Cells are tried from the largest slack down, in batches of 200 that are
+timed again, and a cell that leaves a net over a slew or capacitance limit takes its size back. 1,515 cells pay for
+the spares. The script writes the added area and each downsized cell into ``eco2_area.txt``, and the floorplan check
+credits each cell itself against revision A's placed database. Revision A gets no recovery.
+
+Routing, repair and frozen items
+--------------------------------
+
+The tie nets, the new scan links, the rewired links and every net of a downsized cell lose their wires and are
+routed again whole (241 nets in revision A, 3,809 in revision B). A clock leaf or scan enable net that only gains a
+spare flop keeps its wires, and the router adds the stub (143 nets). The released routing, fill and final scripts
+then finish the database.
+
+Sign-off holds each revision against its own 1.1 layout: ports, pin shapes, outline, placement and the clock tree,
+with the spare flops excepted from the clock tree as new sinks. ``logic`` is left out because the scan links change,
+and the equivalence proof compares the routed netlist with the patched RTL. ``make eco2_paths`` times the request
+handshake, the credit counters, the drain paths and every downsized cell's worst path before and after, and fails if
+the handshake loses more than 0.5 ps or a downsized cell's worst path at the slow corner keeps less than 40 ps.
+
 Deviations from the architecture plan
 =====================================
 

@@ -4,6 +4,102 @@ Karonga-IOMMU release notes
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Release 1.2 of Karonga-IOMMU delivers both revisions of release 1.1 with ECO 2, which places groups of spare cells
+for fixes in metal only. The function does not change. Its layouts are made by the scripts at commit 2f9d718, and
+the commits after it change only checks, make targets, documents and run records. The release's sign-off runs and
+their commits are in run r29.
+
+What changed
+------------
+
+ECO 2 is a script on each revision's routed 1.1 database (design plan, section on ECO 2). Each of its 83 groups in
+each revision holds two each of NAND2, NOR2 and INV, one each of AOI22, OAI21, XOR2 and BUFx2, one scan flop and one
+tie cell, 1.09 um2 in all, every input tied low. The groups stand on a 20 um grid and along the way channels, each
+flop on a free clock leaf and in a scan chain (integration notes, section on spare cells). Revision B pays for them
+by downsizing 1,515 placed ``OAI22x1`` cells to ``OAI22xp5`` in place (88.35 um2). Besides the spares, the release
+contains the following changes:
+
+* the sign-off configurations ``iommu-a-eco2`` and ``iommu-b-eco2``, with a frozen table against each revision's
+  1.1 layout;
+* the spare check (``scripts/check_spares.tcl``) and its rejected case, and the floorplan check's credit of
+  recovery against revision A's placed database, with its rejected case;
+* the path table's rows for the credit counters and every downsized cell (``make eco2_paths``);
+* ``make signoff``, which now rebuilds releases 1.0, 1.1 and 1.2, checks their final DEFs against
+  ``runs/release_defs.sha256`` and signs off the delivered release, two runs side by side;
+* ``make test``, which runs the function checks beside the layout chain and adds ECO 2 on revision A, while the
+  hand-off views move to ``make signoff``;
+* a shorter README, whose history of releases 1.0 and 1.1 is now in this note;
+* the proofs of the two surviving mutants, run again on the patched RTL (``make mutant_proofs_eco1``).
+
+Verdicts
+--------
+
+Each revision was signed off whole with ``--record`` (run r29), with the results given in the following table.
+
+==========  ==============================  ================================================  ===========
+Revision    Configuration                   Last line of ``signoff run --record``             Time
+==========  ==============================  ================================================  ===========
+A, ECO 2    ``signoff/iommu_eco2.toml``     SIGNOFF PASS iommu-a-eco2: 30 passed; not         about 63 min
+                                            applicable: antenna, rebuilt, levels, record
+B, ECO 2    ``signoff/iommu_b_eco2.toml``   SIGNOFF PASS iommu-b-eco2: 30 passed; not         about 63 min
+                                            applicable: antenna, rebuilt, levels, record
+==========  ==============================  ================================================  ===========
+
+The main figures against release 1.1 are given in the following table.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  A, 1.1          A, 1.2          B, 1.1          B, 1.2
+======================================  ==============  ==============  ==============  ==============
+Setup slack, slow corner                +3.8 ps         +3.8 ps         +12.3 ps        +12.2 ps
+Hold slack, fast corner                 +6.3 ps         +6.8 ps         +6.5 ps         +6.3 ps
+Clock slew at registers, typical        47.6 ps         53.8 ps         47.9 ps         56.2 ps
+Static drop                             2.65%           2.65%           2.14%           2.14%
+Power on the workload run               251.4 mW        251.4 mW        251.4 mW        251.4 mW
+Utilization, placed                     57.8%           57.94%          64.0%           64.00%
+Cells added, resized, moved                             1,004, 0, 0                     1,004, 1,515, 0
+Nets routed again                                       919                             4,929
+======================================  ==============  ==============  ==============  ==============
+
+The project's own checks passed on both revisions (r28): routed design, floorplan and scan with the area file, the
+spare check, scan shift of all 16 chains, SLVT share, the four-state reset run on each netlist, early drop,
+equivalence with the patched RTL, and the pin comparison of revision B against revision A. The mutant proofs passed
+on the patched RTL.
+
+Open items
+----------
+
+``signoff/pending`` is empty. The weaknesses that release 1.2 adds are the following.
+
+* The spares reach 35 to 46 um in the notch channel, the south band and the east leg, against the plan's estimate
+  of about 15 um, because the 10 um keep-outs of the request handshake and the credit counters bar nine grid points.
+  83 groups stand in each revision, against the plan's estimate of 100 and 90.
+* The credit counters' keep-out covers their registers and the gates within eight cells of their next state. With
+  the whole cone, a repair buffer nine cells back left a way channel a 41.3 um gap (r28); the limit of eight was
+  chosen with that case in view.
+* Five groups carry a control-clock flop, as many as the control chain segment has room for, and the farthest
+  control register is 53.6 um from one.
+* The clock slew at the registers rose by 6 to 8 ps with the spare flops' stubs, to within 4 ps of the limit in
+  revision B.
+* The longest new scan link is 169 um.
+
+Rebuilding releases 1.0, 1.1 and 1.2
+------------------------------------
+
+At the commit of release 1.2, each release is built by the make targets of the following table.
+
+=======  ===========================  ==============================================
+Release  Targets                      Build folders
+=======  ===========================  ==============================================
+1.0      ``make gds revision_b``      ``build/iommu/``, ``build/iommu_b/``
+1.1      ``make eco1_a eco1_b``       ``build/iommu_eco1/``, ``build/iommu_b_eco1/``
+1.2      ``make eco2_a eco2_b``       ``build/iommu_eco2/``, ``build/iommu_b_eco2/``
+=======  ===========================  ==============================================
+
+``make signoff`` signs off release 1.2, and ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"`` also the earlier ones.
+
 Release 1.1
 ===========
 
@@ -28,7 +124,12 @@ change consists of the following, all in the repository:
 * the four-state reset check on routed netlists, and the paths before and after the ECO (``make eco1_paths``).
 
 The patch adds 115 cells to each revision, 17 of them flops, 18.2 um2 before repair, and moves no released cell.
-Revision B's placed utilization is 64.0% (38,485 of 60,140 um2), at its target (run r25).
+Revision B's placed utilization is 64.0% (38,485 of 60,140 um2), at its target (run r25). The layouts were built by
+``make eco1_a eco1_b`` at commit a5dbb62 (r25), and a clean clone rebuilt them byte-identical at commit cd3f34b.
+Revision B's patched layout is cut from revision A's routed database without the strip and then patched.
+
+``flow/picture.tcl`` draws the routed layouts of revision A and B with ECO 1 as ``doc/images/layout_eco1.png``
+(``make picture_eco1_a``) and ``doc/images/layout_b_eco1.png`` (``make picture_eco1_b``).
 
 Verdicts
 --------
@@ -52,6 +153,95 @@ revisions keep their verdicts of r24: their RTL, scripts and configurations are 
 their final DEFs byte-identical to the signed-off ones at commit cd3f34b. The project's own scripts and the views of
 both patched revisions passed (runs r25 and r27).
 
+Figures
+-------
+
+The following table compares the specification's targets with the results of both patched revisions in their
+release sign-off runs (r27, commit 114a659). Figures of paths through an SRAM, of clock pins at the SRAMs, of power
+and of drop are estimates, since the SRAM views are typical only and the macro powers are assumed.
+
+==================================  =================  =====================  =====================  ======================
+Target                              Specification      Revision A with ECO 1  Revision B with ECO 1  Source in r27
+==================================  =================  =====================  =====================  ======================
+Clock period                        851 ps             setup +3.8 ps (slow),  setup +12.3 ps         sign-off (estimate on
+                                                       hold +6.3 ps (fast)    (slow), hold +6.5 ps   SRAM paths)
+                                                                              (fast)
+Clock slew at registers (typical)   at most 60 ps      47.6 ps                47.9 ps                sign-off
+Clock skew                                             43.7 ps                43.3 ps                sign-off
+Static drop                         at most 3%         2.65% (18.5 mV, VDD)   2.14% (15.0 mV, VSS)   sign-off (estimate)
+Power on the workload run                              251 mW, 205 mW in the  251 mW                 sign-off (estimate)
+                                                       SRAMs
+Die area (bounding box)             73,920 um2 (A)     73,920 um2             67,452 um2             sign-off
+Placed utilization of the L core    58% (A), 64% (B)   57.8%                  64.0%                  floorplan check (r25)
+Standard cells moved by revision B  at most a quarter                         3,597 (3.8%)           pin comparison
+West, north and notch pins, macros  identical to                              identical              pin comparison
+                                    revision A
+Cells moved by the ECO              at most 0.5%       0 (128 added, 1,423    0 (128 added, 1,461    sign-off frozen check
+                                                       nets rerouted)         nets rerouted)
+Hit translations per 1,000 cycles   2,000              2,000                  2,000                  bench
+                                                                                                     ``+test=workload``
+Hit latency                         6 cycles           6                      6                      bench, largest over
+                                                                                                     all runs
+Rehash turnaround                   4 cycles, at most  4                      4                      bench, largest over
+                                    6                                                                all runs
+Random-bank hit rate                1,700 to 1,800     1,747                  1,747                  bench ``+test=random``
+                                    per 1,000 cycles
+Walks per walker per round trip                        0.836 at a 44-cycle    same                   bench ``+test=walks``
+                                                       round trip
+Synthesized cells                   about 80,000       80,847 in the patched  same                   sign-off
+                                                       synthesis, while the
+                                                       layouts keep release
+                                                       1.0's 79,649 and add
+                                                       128
+SLVT share of cells                 at most 28%        15.2%                  15.2%                  ``check_slvt_eco1_a``,
+                                                                                                     ``_b``
+Router violations                   0                  0                      0                      sign-off
+Mutants caught                      26 of 30, 14 of    29 of 30, 19 of 20     same                   sign-off
+                                    20 in control
+                                    logic
+Line and branch coverage            90% each           99.6%, 99.4%           same                   sign-off
+Planted faults of the ECO           each caught        4 of 4                 4 of 4                 sign-off
+Timing model against routed block   never optimistic   -0.65 to -38.0 ps      -0.67 to -37.8 ps      port timing of the
+                                                       setup, -1.0 to -36.6   setup, -1.1 to -36.6   views
+                                                       ps hold                ps hold
+==================================  =================  =====================  =====================  ======================
+
+The run records hold the sign-off figures of all four configurations in ``runs/signoff.csv``, written by ``signoff
+run --record``.
+
+Status at release
+-----------------
+
+The state of each item at release 1.1 is given in the following table.
+
+====================================  ================================================================================
+Item                                  State
+====================================  ================================================================================
+RTL                                   closed. Every unit and macro is at full size (``WALKERS`` = 4), and the RTL is
+                                      frozen at commit 6b44267.
+Protocol models (``make model``)      closed, no error in the models as they stand
+Testbench                             closed, twelve runs with FIGURE lines within their goals, for release 1.0 and,
+                                      patched, for ECO 1
+Mutants and coverage                  closed. 29 of 30 and 19 of 20 are caught on both RTLs, and the two survivors are
+                                      proved equivalent outside the command (``make mutant_proofs``). 99.6% of lines
+                                      and 99.4% of branches are covered.
+Constraints                           closed against the specification's limits (``signoff run --early``)
+Release 1.0, revisions A and B        closed. Layout and whole sign-off, ``SIGNOFF PASS iommu-a`` and ``iommu-b`` at
+                                      the release bars (r24).
+ECO 1 on both revisions               closed. Patches, script, frozen table and whole sign-off,
+                                      ``SIGNOFF PASS iommu-a-eco1`` and ``iommu-b-eco1`` (r27).
+ECO 1's own checks on both revisions  closed (r25). Routed design, floorplan, scan shift of all chains, SLVT,
+                                      four-state reset run on the netlists, early drop, equivalence and pin
+                                      comparison.
+Pin comparison of revision B          closed, for release 1.0 and for ECO 1. West, north and notch pins and macros are
+                                      identical to revision A's, and the south pins are in order.
+Timing models                         closed (r26, r27), never optimistic against the routed block
+Hand-off views (``make views``)       closed for both patched revisions, revision A's built in CI
+CI (``make test``)                    passes at commit 829cfdd in 39 minutes
+``make signoff``, clean checkout      open, not run as one command. Its parts were run, as the open items below say.
+Open items in ``signoff/pending``     none
+====================================  ================================================================================
+
 Open items and estimates
 ------------------------
 
@@ -59,15 +249,114 @@ Open items and estimates
 ``ctl_clk_en`` hold is removed. ECO 1 adds the following:
 
 * Revision B's drain paths from the write queues' ready registers lose 1.3 to 1.8 ps of setup slack in sign-off's
-  timing, since the new bit shares their entry selects, and its worst path, which the patch does not reach, moved
-  from +13.3 to +12.3 ps with the rerouting. Revision A's drain paths and the request handshake of both revisions
-  keep their slack.
+  timing, since the new bit shares their entry selects (``dr_ppage[9]`` went from +17.7 to +15.9 ps in r27). Its
+  worst path, on ``rsp_ready[2]``, which the patch does not reach, moved from +13.3 to +12.3 ps with the rerouting.
+  Revision A's drain paths and the request handshake of both revisions keep their slack (``make eco1_paths``, r25).
 * No mutant of the sign-off command's draw falls on the new logic; the four planted faults are the evidence that
-  the bench checks it.
+  the bench checks it. Each of them fails the patched bench: bank bits swapped, the drain's bit taken from the wrong
+  entry, the bit tied to 0, and the version left at 0x01.
 * Two chains take scan links of 252 and 319 um to keep the chains within one flop of each other.
+* The sign-off command still counts two mutants as survivors, bit 1 of a response port's walk-wait counter and the
+  record-3 compare of a stale fill record in the miss handler. Neither changes an output. ``make mutant_proofs``
+  proves the first by an unbounded model check of the module against its mutant, and the second in a harness of the
+  miss handler and the maintenance unit that leaves the rest of the block's inputs free. The list of readers of
+  record 3 that the second proof compares was taken from the RTL by hand. Each proof rejects its own case in
+  ``tests/cases/`` (``make mutant_proofs_case``). The proofs ran on release 1.0's RTL and were not run again on the
+  patched RTL. ECO 1 leaves the response port unchanged and adds only the drain's new record bit to the miss
+  handler.
+* The random-bank rate check draws its traffic from the bench's own generator seeded by ``+seed``, so a reseeded
+  gate-level run reads the same figure as the RTL run. Over 200 seeds the figure ranged from 1,726 to 1,771, with a
+  standard deviation of 9.6, against the band of 1,700 to 1,800.
+* The layout tool reads the request handshake about 35 ps worse than sign-off, so the routed-design check times
+  slack in OpenROAD, and ECO 1 repairs no setup with it.
+* The timing models carry a guard band of 1.5 ps. They were read into OpenROAD and OpenSTA, but no chip was routed
+  to them.
+* CI runs ECO 1 on revision A through its routed-design check and equivalence proof. It leaves out ECO 1 on revision
+  B, the ECO's coverage, mutants and planted faults, and revision B's equivalence proof and drop, which ``make
+  signoff`` runs.
 * ``make signoff`` was not run as one command from a clean checkout of this release. A clean clone at commit
   cd3f34b rebuilt release 1.0's two layouts and both patched layouts byte-identical to the signed-off ones, and the
   sign-off runs, own scripts and views ran on those layouts one by one.
+
+Build and CI
+------------
+
+CI runs ``.ci/run``, which installs what it needs and calls ``make test``. At release 1.1 that target runs the
+sign-off command's function checks (lock, design, bench, coverage and mutants) and the patched design's lock, design
+and bench checks, the flow of revision A from synthesis to detailed routing, the routed-design check against
+``signoff/pending``, the floorplan and scan check, the scan shift simulation of the routed netlist, the sign-off
+command's early checks on the placed design and the equivalence proof of the routed netlist. Then it runs revision
+A's fill and final stages, the revision B cut through detailed routing and final, revision B's routed-design check
+and the pin comparison, then ECO 1 on revision A through detailed routing with its routed-design check, the
+equivalence proof against the patched RTL and the clock check's rejected case. Last come the hand-off views of
+revision A with ECO 1, with their port timing and reading and the cases that the port table and the reading must
+reject. At commit 829cfdd it passed in a clean clone with an empty HOME in 39 minutes (2,337 s), with the default 8
+threads for the layout tool and 4 for sign-off and the views. It rebuilt revision A, revision B and ECO 1 on
+revision A to the same DEFs as the signed-off layouts.
+
+The make targets of release 1.1 are listed in the following table.
+
++----------------------------------------------+----------------------------------------------------------------------+
+| Target                                       | What it does                                                         |
++==============================================+======================================================================+
+| ``make function``                            | the sign-off command's lock, design, bench, coverage and mutants     |
+|                                              | checks                                                               |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make synth``, ``floorplan``, ``place``,    | one stage of revision A's flow and those before it                   |
+| ``cts``, ``route``, ``gds``, ``picture``     |                                                                      |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make revision_b``, ``picture_b``           | revision B, cut from revision A's final database by ``eco/cut.tcl``, |
+|                                              | to GDS, and its picture                                              |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make check_flow``, ``check_floorplan`` and | the routed-design and floorplan checks of each revision. The         |
+| ``check_flow_b``, ``check_floorplan_b``      | ``_case`` targets show each failing on a broken design.              |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make compare_pins``                        | the comparison of revision B's pins, macros and moved cells with     |
+|                                              | revision A's. ``compare_pins_case`` shows it failing.                |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make early``                               | the sign-off command's checks of constraints and taps on the placed  |
+|                                              | design                                                               |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make equivalence``, ``equivalence_b``      | the equivalence proof of each routed netlist against the RTL         |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make scan_shift``, ``check_slvt``,         | the scan shift simulation, the SLVT share, the four-state check of   |
+| ``unknowns``, ``early_ir`` (and the ``_b``   | known outputs after reset, and the early drop analysis               |
+| forms)                                       |                                                                      |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make mutant_proofs``,                      | the proofs of the two surviving mutants, their rejected cases, and   |
+| ``mutant_proofs_case``, ``rate_band_case``   | the rejected rate-band case (outside CI)                             |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make model``                               | the two Murphi protocol models (outside CI)                          |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make eco1_sources``, ``eco1_synth``        | the copy of the RTL and bench with ECO 1's patches, and its          |
+|                                              | synthesis                                                            |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make eco1_a``, ``eco1_b``,                 | ECO 1 on each revision's routed 1.0 database by ``eco/eco1.tcl``, to |
+| ``picture_eco1_a``, ``picture_eco1_b``       | GDS, and its picture                                                 |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make eco1_checks``                         | the routed-design, floorplan, scan shift, SLVT, early drop and       |
+|                                              | equivalence checks of both patched revisions and their pin           |
+|                                              | comparison                                                           |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make unknowns_netlist`` (``_b``,           | the four-state reset run on each routed netlist, and its rejected    |
+| ``_eco1_a``, ``_eco1_b``),                   | case                                                                 |
+| ``unknowns_netlist_case``                    |                                                                      |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make eco1_paths``, ``eco1_paths_case``,    | the slack of the handshake, the drain paths and every new register   |
+| ``eco1_clock_case``                          | before and after ECO 1, and the rejected cases of the path table and |
+|                                              | the clock check                                                      |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make views``                               | the hand-off views of both revisions with ECO 1 in                   |
+|                                              | ``build/iommu_eco1/views`` and ``build/iommu_b_eco1/views`` (release |
+|                                              | 1.0's with ``VIEWS_A_DIR=build/iommu VIEWS_B_DIR=build/iommu_b``),   |
+|                                              | the port timing of each model against its routed block, and a        |
+|                                              | reading of the abstract and models in OpenROAD                       |
++----------------------------------------------+----------------------------------------------------------------------+
+| ``make signoff``                             | release 1.0's revisions and both with ECO 1 from an empty build      |
+|                                              | folder, the whole sign-off of each one at a time, then the project's |
+|                                              | own checks of each and the views of the patched revisions.           |
+|                                              | ``SIGNOFF_FLAGS=--release`` applies the release bars.                |
++----------------------------------------------+----------------------------------------------------------------------+
 
 Rebuilding
 ----------
@@ -81,14 +370,14 @@ The command builds release 1.0's revision A from the RTL to GDS, cuts revision B
 runs the whole sign-off of all four one after the other, then the project's own scripts on each, and writes the
 views of both patched revisions. Release 1.0 alone is rebuilt from commit fbf5320 as its section below says, or at
 this commit by ``make gds revision_b`` and ``signoff run`` on ``signoff/iommu.toml`` and ``signoff/iommu_b.toml``.
-The commits after 114a659 change only documents and run records.
+The commits after 114a659 up to commit 3850055 change only documents and run records.
 
 Release 1.0
 ===========
 
 Release 1.0 of Karonga-IOMMU is commit fbf5320. It holds the block ``iommu`` in two revisions, the L outline
 of 308 x 240 um (revision A) and the same block less the south strip of 21 um (revision B), each signed off at the
-release bars of the sign-off command. Every figure of this note comes from the release run r24, in which
+release bars of the sign-off command. Every figure of this section comes from the release run r24, in which
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both revisions from a clean checkout of that commit.
 
 The release contains the following, all in the repository:
@@ -100,6 +389,10 @@ The release contains the following, all in the repository:
 * the sign-off configurations of both revisions, with the specification's limits and the bump feed points;
 * the interface specification, the design plan, the integration notes and the design review;
 * the run records, and the tool commands and versions in ``tools/``.
+
+The RTL freeze commit 6b44267 also carries grid channel straps that were staged in git's index at the time.
+``flow/picture.tcl`` draws the routed layouts as ``doc/images/layout.png`` (revision A) and
+``doc/images/layout_b.png`` (revision B), and ``doc/images/density.png`` is the placement density map of revision A.
 
 The hand-off views are build products and are not kept in the repository. ``make views``, which ``make signoff``
 runs last, writes them from each revision's final database (integration notes, section 10).
@@ -120,25 +413,29 @@ B           ``signoff/iommu_b.toml``    SIGNOFF PASS iommu-b: 30 passed; not    
 ==========  ==========================  =============================================  ===========
 
 Run again by itself on each revision after ``make signoff`` had ended, ``signoff run --release`` gave the same last
-lines, in 49 and 43 minutes. The main figures equal those of the earlier sign-off runs r21 and r22: setup +3.8 ps and +13.3 ps at the slow corner,
-hold +6.3 ps and +6.5 ps at the fast corner, drop 2.65% and 2.14%, and die areas of 73,920 and 67,452 um2. The README
-compares them with the specification's targets.
+lines, in 49 and 43 minutes. The main figures equal those of the earlier sign-off runs r21 and r22: setup +3.8 ps
+and +13.3 ps at the slow corner, hold +6.3 ps and +6.5 ps at the fast corner, drop 2.65% and 2.14%, and die areas
+of 73,920 and 67,452 um2.
 
 The project's own scripts on both revisions and the views were run by the same command (release run record, r24).
 
 Open items and estimates
 ------------------------
 
-``signoff/pending`` is empty. The following are estimates or known weaknesses, and are described in the README and
-the integration notes, section 9:
+``signoff/pending`` is empty. The following are estimates or known weaknesses, and are described in section 2.5 and
+in the integration notes, section 9:
 
 * Paths through an SRAM, the clock at the SRAM pins, power and drop are estimates, since the SRAM views are typical
   only and the macro powers are assumed.
 * Revision A's setup margin is +3.8 ps at the slow corner, on the request handshake.
 * The sign-off command counts two mutants as survivors, which the project's own proofs show to change no output.
-* The DRC deck ran on a sample of windows, and ASAP7 has no LVS deck.
-* The timing models cover functional mode only and read hold on ``ctl_clk_en`` up to 7.5 ps optimistic.
-* Revision B moves 3.8% of the standard cells, against the design plan's estimate of 2%.
+* The DRC deck ran on 149 of 744 windows in revision A and 137 of 682 in revision B, and ASAP7 has no LVS deck, so
+  the GDS's wires were traced to the cells' pins without device extraction.
+* The timing models cover functional mode only and read hold on ``ctl_clk_en`` up to 7.5 ps optimistic. They were
+  checked against the routed block in one context of drivers and loads, not against flat timing of a chip, and read
+  the AXI4-Lite inputs up to 38 ps pessimistic.
+* Revision B moves 3.8% of the standard cells, against the design plan's estimate of 2% and the limit of a quarter,
+  to keep the timing of the paths above the cut (run r18).
 
 Rebuilding
 ----------
