@@ -1075,6 +1075,20 @@ Context arrays                   Upright in the east leg (in the south band,    
                                  the grant is ``req_ready`` with ``req_valid``  the gate once derates and port buffers are
                                  (the architecture plan, section 4, makes the   counted.
                                  grant the ready)
+Spare groups                     83 in each revision (about 100 in revision A   Revision A's strip takes no group, and the
+                                 and 90 in revision B in the architecture       10 um keep-outs of the handshake and the
+                                 plan, section 12)                              credit counters bar nine grid points.
+Control clock spare flops        Five, at the groups nearest the control        Control registers also stand in the east leg,
+                                 registers in the north band, the notch         and control flops fit only where a control
+                                 channel and the east leg (north band only in   register's scan link comes from another, at the
+                                 the architecture plan, section 12)             end of one chain.
+Spare flop clock leaf            The nearest leaf of its domain that has no     Five stubs on one leaf slowed its sinks by 9 ps
+                                 spare flop and clocks no handshake or credit   and cost their scan links 12 ps of hold.
+                                 counter register (the nearest leaf in the
+                                 architecture plan, section 12)
+Credit counters' keep-out        Their registers and the gates within eight     A repair buffer nine cells back, in a way
+                                 cells of their next state (the counters in     channel, barred that channel's middle group.
+                                 the architecture plan, section 12)
 ===============================  =============================================  ===============================================
 
 The first five rows answer findings R14 to R18 of the Karonga-IOMMU design review, which lists each case with its
