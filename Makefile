@@ -103,7 +103,8 @@ release_defs_case:
 # The delivered release is rebuilt from nothing with the releases it starts
 # from, whose final DEFs must equal the signed-off ones recorded in runs/.
 # Each release's two revisions are signed off side by side, then the own
-# checks and the views run. SIGNOFF_RELEASES="1.0 1.1 1.2" also signs off
+# checks and the views run. A release's paths before and after read the
+# routed checks of the release it starts from, which run first. SIGNOFF_RELEASES="1.0 1.1 1.2" also signs off
 # the earlier releases, one release at a time: more than two runs at once
 # ran out of memory (47 GB).
 SIGNOFF_RELEASES ?= 1.2
@@ -114,8 +115,8 @@ RUNS_1.2          = iommu-a-eco2:$(CONFIG_ECO2) iommu-b-eco2:$(CONFIG_B_ECO2)
 CHECKS_1.0        = check_flow check_floorplan scan_shift check_slvt unknowns unknowns_netlist early_ir equivalence \
                     check_flow_b check_floorplan_b scan_shift_b check_slvt_b unknowns_netlist_b early_ir_b equivalence_b \
                     compare_pins
-CHECKS_1.1        = eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths
-CHECKS_1.2        = eco2_checks eco2_paths
+CHECKS_1.1        = check_flow check_flow_b eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths
+CHECKS_1.2        = check_flow_eco1_a check_flow_eco1_b eco2_checks eco2_paths
 
 signoff:
 	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR)

@@ -37,7 +37,11 @@ contains the following changes:
 Verdicts
 --------
 
-Each revision was signed off whole with ``--record`` (run r29), with the results given in the following table.
+Each revision was signed off whole with ``--record`` in the working checkout, and then at the release bars by
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 40bbed6, which rebuilt all six final DEFs of
+releases 1.0, 1.1 and 1.2 byte for byte (run r29). Both release runs ended with ``SIGNOFF PASS iommu-a-eco2: 30
+passed`` and ``SIGNOFF PASS iommu-b-eco2: 30 passed``, with ``lock`` not applicable in a clone outside the working
+checkout. The record runs' results are given in the following table.
 
 ==========  ==============================  ================================================  ===========
 Revision    Configuration                   Last line of ``signoff run --record``             Time

@@ -35,17 +35,19 @@ macro powers). Earlier releases' figures are in the release note.
 
 ## Status
 
-Both revisions of release 1.2 pass the whole sign-off: `SIGNOFF PASS iommu-a-eco2` and `SIGNOFF PASS iommu-b-eco2`
-with `--record` (30 passed each, r29). Releases 1.0 and 1.1 are signed off (r24, r27) and rebuild byte for byte.
+Release 1.2 is signed off. `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit 40bbed6 rebuilt
+releases 1.0, 1.1 and 1.2 byte for byte and ended both runs with `SIGNOFF PASS iommu-a-eco2: 30 passed` and
+`SIGNOFF PASS iommu-b-eco2: 30 passed` (lock not applicable outside the working checkout, where the record runs
+passed it). Releases 1.0 and 1.1 remain signed off (r24, r27). Figures are from commit 2f9d718's layouts (r28, r29).
 
 | Item | State |
 |---|---|
 | RTL (frozen at 6b44267, ECO 1 as a patch), bench, protocol models, mutants, coverage, constraints | closed |
-| Release 1.2: layouts, own checks (routed design, floorplan with recovery, spares, scan shift, SLVT, four-state reset run, early drop, equivalence, pins) | closed (r28) |
-| Release 1.2: sign-off with `--record` | closed (r29) |
-| Release 1.2: `make signoff SIGNOFF_FLAGS=--release` from a clean clone | see r29 |
+| Release 1.2 layouts and own checks (routed design, floorplan with recovery, spares, scan shift, SLVT, four-state reset run, early drop, equivalence, pins, views) | closed (r28, r29) |
+| Release 1.2 sign-off, `--record` and `--release` | closed (r29) |
+| `make signoff` from a clean clone | closed but for its last step: the path table needed release 1.1's routed checks, which the target now runs first; run by hand in the same clone (r29) |
 | Mutant proofs on the patched RTL (`make mutant_proofs_eco1`) | closed, both proved (r29) |
-| CI (`make test`) | see r29 |
+| CI (`make test`) | passes in a clean clone in 17 minutes (r29) |
 | Open items in `signoff/pending` | none |
 
 Known weaknesses, detailed in the release note:
