@@ -76,7 +76,39 @@ slack (+2.6 ps in A, +14.1 ps in B, changes of 0.0 and +0.1 ps), the credit coun
 drain paths from ``wq_ready`` by +0.5 and +1.2 ps, and ECO 1's registers by -0.9 to +4.1 ps. The worst of the 1,515
 downsized cells keeps +198.3 ps at the slow corner and +16.3 ps of hold at the fast corner.
 
-Not run
-=======
+Release run
+===========
 
-The release runs and CI are recorded below as they end.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone at commit 40bbed6 with an empty HOME, from 20:44,
+beside CI runs for its first 16 and last 25 minutes. It rebuilt releases 1.0, 1.1 and 1.2 in 16 minutes, and all
+six final DEFs equalled ``runs/release_defs.sha256``. Both revisions then ran at the release bars side by side
+(60 minutes) and compared 21 figures each with the record::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS iommu-a-eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS iommu-b-eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The clone stood outside the working checkout, where the command finds no lock to compare with, so ``lock`` was not
+applicable there; the record runs above, in the working checkout, passed it. The own checks of both revisions and
+the views then passed: routed design (+2.5 and +6.1 ps setup, +5.8 ps hold in OpenROAD), floorplan with the area
+file (57.94%, 64.00%), spares, scan shift of all chains, SLVT share, four-state reset run, early drop, equivalence,
+pin comparison, and the rejected cases of the floorplan, spare, port table and view reading checks. The views of
+both revisions have no optimistic arc: -0.66 to -38.01 ps of setup and -0.97 to -36.61 ps of hold error in
+revision A, -0.67 to -37.85 ps and -1.08 to -36.63 ps in revision B.
+
+The run ended with an error after 102 minutes: ``make eco2_paths`` found no routed check of release 1.1
+(``build/iommu_eco1/check_flow/check_flow.def is missing``), which only ``eco1_checks`` had made. ``make signoff``
+now runs the routed checks of the release each one starts from first. In the same clone, ``make check_flow_eco1_a
+check_flow_eco1_b eco2_paths`` then passed in 25 minutes with the same table as above: the handshake within
+0.1 ps, and every downsized cell at +198.3 ps or more at the slow corner.
+
+CI
+==
+
+``make test`` passed in a clean clone of commit 999a76f with an empty HOME in 17 minutes 24 seconds, while the
+release run's own checks shared the machine. Its layout chain runs two targets at a time beside the function checks,
+which ended after 6 minutes, and the rebuilt DEFs of revision A, revision B and both ECOs on revision A equalled the
+signed-off ones. An earlier form of the target, which ran the chain one target at a time with the routed checks of
+revision B and ECO 1, passed at commit 40bbed6 in 46 minutes beside the release run's rebuild.

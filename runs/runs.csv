@@ -27,4 +27,4 @@ r25_eco1_layout,2026-12-25,a5dbb62,route,2.5,0.0,5.9,0,0,39326,57.8,ECO 1 on rev
 r26_models_hold,2026-12-25,3a7adfc,views,,,,,,,,timing models of release 1.0's databases: input wire left out of hold and check tables raised to the timer; no arc optimistic (nearest -0.67 ps); was +7.5 ps hold on ctl_clk_en and +5.9 ps setup on rsp_ready[2]
 r27_eco1_signoff,2026-12-25,114a659,signoff,3.8,0.0,6.3,0,0,39326,57.8,ECO 1: SIGNOFF PASS iommu-a-eco1 and iommu-b-eco1 with --record (30 passed) and at the release bars (31 passed); B setup +12.3 ps hold +6.5 ps; 0 cells moved and 128 added in each; views of both with no optimistic arc
 r28_eco2_layout,2026-12-25,2f9d718,finish,2.5,0.0,5.8,0,0,39417,57.94,ECO 2 on revision A's 1.1 database: 83 spare groups (91.23 um2 with 8 delay cells); eight script versions (hold -0.5 -> -2.3 -> +4.8 -> +6.0 -> +5.9 -> +5.8 ps routed); revision B 1515 cells downsized (88.35 um2) to 64.00% placed with setup +6.1 and hold +5.8 ps (OpenROAD)
-r29_eco2_signoff,2026-12-25,2f9d718,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 2: SIGNOFF PASS iommu-a-eco2 and iommu-b-eco2 with --record (30 passed); B setup +12.2 ps hold +6.3 ps; 0 cells moved and 1004 added in each; 1515 resized in B
+r29_eco2_signoff,2026-12-25,2f9d718,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 2: SIGNOFF PASS iommu-a-eco2 and iommu-b-eco2 with --record (30 passed) and at the release bars by make signoff from a clean clone at 40bbed6 (30 passed; lock N/A outside the checkout); all six release DEFs rebuilt byte-identical; B setup +12.2 ps hold +6.3 ps; 0 cells moved and 1004 added in each; 1515 resized in B; CI 17 min
