@@ -6,7 +6,7 @@ The layouts of r28, built by ``make eco2_a eco2_b`` at commit 2f9d718, were sign
 ``signoff/iommu_eco2.toml`` (``iommu-a-eco2``) and ``signoff/iommu_b_eco2.toml`` (``iommu-b-eco2``), each including
 the specification's limits unchanged, the patched design and bench of release 1.1 and its four planted faults, with
 ``--record`` and 4 threads. Both ran side by side from 19:09 at commit 2f9d718, with the mutant proofs and the path
-table beside them, took 63 minutes and at most 40 GB together, passed, and wrote their figures into
+table beside them, took 63 minutes, passed, and wrote their figures into
 runs/signoff.csv::
 
    PASS  frozen       6 of 6 items passed, 476 s
@@ -112,3 +112,10 @@ release run's own checks shared the machine. Its layout chain runs two targets a
 which ended after 6 minutes, and the rebuilt DEFs of revision A, revision B and both ECOs on revision A equalled the
 signed-off ones. An earlier form of the target, which ran the chain one target at a time with the routed checks of
 revision B and ECO 1, passed at commit 40bbed6 in 46 minutes beside the release run's rebuild.
+
+Memory
+======
+
+The machine's memory in use peaked at 46.6 of 47 GB at 19:38, while both record runs, the path table and the mutant
+proofs ran together, and at about 40 GB with the two sign-off runs alone. ``make signoff`` therefore runs two
+sign-off runs side by side with nothing else large beside them.
