@@ -268,7 +268,7 @@ The register map is as follows.
 =======  ==================  ======  ===========================================================
 Offset   Name                Access  Fields
 =======  ==================  ======  ===========================================================
-0x000    ``ID``              RO      [7:0] number of walkers, [15:8] version (0x02)
+0x000    ``ID``              RO      [7:0] number of walkers, [15:8] version (0x03)
 0x004    ``STATUS``          RO      [0] core ready, [1] invalidation busy, [2] context write busy
 0x010    ``INV_DOMAIN``      RW      [15:0] domain for page and domain invalidation
 0x014    ``INV_PAGE_LO``     RW      [31:0] page bits [31:0] for page invalidation
@@ -285,8 +285,9 @@ Offset   Name                Access  Fields
 0x048    ``FAULT_PAGE_LO``   RO      Head record: page bits [31:0]
 0x04C    ``FAULT_PAGE_HI``   RO      Head record: [3:0] page bits [35:32], [31:16] domain
 0x050    ``FAULT_CMD``       WO      [0] remove the head record, [1] clear the overflow count
-0x060    ``IRQ_STATUS``      R/W1C   [0] fault log not empty, [1] overflow count not 0, [2] invalidation done
-0x064    ``IRQ_ENABLE``      RW      [2:0] enables of the ``IRQ_STATUS`` bits
+0x060    ``IRQ_STATUS``      R/W1C   [0] fault log not empty, [1] overflow count not 0, [2] invalidation done,
+                                     [3] context write done (version 0x03 on)
+0x064    ``IRQ_ENABLE``      RW      [3:0] enables of the ``IRQ_STATUS`` bits ([3] from version 0x03 on)
 =======  ==================  ======  ===========================================================
 
 Commands (``INV_CMD``, ``CTX_CMD`` and ``FAULT_CMD``) act when written with ``wstrb[0]`` set. ``ID`` reads the
@@ -298,6 +299,17 @@ number of walkers built. Every RW register resets to 0 on a control reset.
 ``IRQ_STATUS[0]`` and ``[1]`` follow the fault log and cannot be cleared by a write. ``IRQ_STATUS[2]`` is set when an
 invalidation completes and is cleared by writing 1. ``csr_irq`` is the OR of the enabled ``IRQ_STATUS`` bits,
 registered on the control clock.
+
+``IRQ_STATUS[3]`` is set when a context write completes, in the control cycle in which ``STATUS[2]`` falls, as
+``IRQ_STATUS[2]`` is set when an invalidation completes. It is cleared by a write to ``IRQ_STATUS`` with ``wstrb[0]``
+set and ``wdata[3]`` = 1; bits 2 and 3 are cleared each by its own data bit, so a write of 1 to one of them leaves the
+other as it was. Where a completion and such a write fall in the same control cycle, the completion wins and the bit
+reads 1. The bit holds until it is cleared by a write or by a control reset; a core reset leaves it as it was. A context
+write whose completion has not reached the control registers when a core reset is asserted is dropped (see Resets):
+``STATUS[2]`` falls with the reset and ``IRQ_STATUS[3]`` is not set for it. ``IRQ_ENABLE[3]`` is its enable, written with ``wstrb[0]`` and
+reset to 0 by a control reset; ``csr_irq`` is high in the control cycle after both ``IRQ_STATUS[3]`` and
+``IRQ_ENABLE[3]`` read 1. Both bits read back at 0x060 and 0x064, and the read data of a read is fixed when the
+read is taken and does not change while ``csr_rvalid`` is held by ``csr_rready`` low.
 
 Fault log
 ---------
@@ -314,6 +326,17 @@ write. Records survive a control reset, and are cleared by a core reset. With th
 
 The access type is reported from version 0x02 of the block, which ``ID[15:8]`` gives. Version 0x01 (release 1.0)
 holds no access type, and its ``FAULT_INFO[4]`` reads 0.
+
+``ID[15:8]`` gives the version of the register set, so that software can tell which fields exist:
+
+=======  ========  ===========================================================================================
+Version  Release   Fields that earlier versions lack
+=======  ========  ===========================================================================================
+0x01     1.0       (first version)
+0x02     1.1, 1.2  ``FAULT_INFO[4]`` (access type)
+0x03     1.3       ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` (context write done); in 0x01 and 0x02 both read 0
+                   and a write to them has no effect, and software polls ``STATUS[2]`` instead
+=======  ========  ===========================================================================================
 
 Invalidation and context writes
 ===============================
@@ -380,7 +403,8 @@ and ``csr_arready`` are low from the second control edge after ``rst_n`` falls u
 ends, since the control port's outputs leave from control registers alone. A control transfer accepted in the window
 between is answered, and a command in it is dropped. ``STATUS[0]`` is 1 once the sweep has ended. Requests and
 responses in flight at a core reset are lost; the requester and the memory system must be reset with the core. A
-core reset does not disturb the control registers, but clears ``STATUS[1]`` and ``[2]``.
+core reset does not disturb the control registers, but clears ``STATUS[1]`` and ``[2]``; ``IRQ_STATUS[2]`` and ``[3]``
+keep their values.
 
 ``ctl_rst_n`` acts at the first control edge at which it is low. From that edge, while it is low and for two control
 cycles after it rises, the control port accepts no transfer and ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` are
