@@ -4,7 +4,9 @@
 # ==============================================================================
 # Usage: tools/equivalence.sh FOLDER, with FOLDER/inputs/routed_no_scan_out.v
 # written and the synthesis settings of flow/flow.mk in the environment.
-# Exit 0 is a proof, 1 a difference that eqcheck found, 2 anything else.
+# With GOLDEN_NETLIST set, the reference is that synthesized netlist instead
+# of the RTL. Exit 0 is a proof, 1 a difference that eqcheck found, 2
+# anything else.
 set -o pipefail
 
 fail() { echo "equivalence.sh: $*"; exit 2; }
@@ -42,11 +44,43 @@ for macro in fakeram_256x64 fakeram7_64x28; do
 done
 
 # ------------------------------------------------------------------------------
+# Reference netlist
+# ------------------------------------------------------------------------------
+# A change made on spare cells is proved against the synthesis of the patched
+# RTL: register names match, and the search needs no hints. Its scan outputs,
+# tied low, go as they go from the routed netlist.
+if [[ -n "${GOLDEN_NETLIST:-}" ]]; then
+  sed -e '0,/scan_in, scan_out,/s//scan_in,/' -e '/^ *output \[15:0\] scan_out;/d' -e 's/\.Y(scan_out\[[0-9]*\])/.Y()/' \
+    "$GOLDEN_NETLIST" > inputs/golden.v || fail "no reference netlist"
+  if grep -q scan_out inputs/golden.v || ! grep -q '^module iommu' inputs/golden.v; then fail "scan outputs left in the reference netlist"; fi
+  library_list=$(printf "'%s', " "${libraries[@]}")
+  cat > job.yaml <<JOB
+input_paths:
+  - 'inputs/golden.v'
+  - 'inputs/routed_no_scan_out.v'
+verilog_design1_top: 'iommu'
+verilog_design2_top: 'iommu'
+liberty_files: [${library_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: false
+clock: ['clk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+threads: $threads
+budget_wall_s: $wall
+report_json: 'report.json'
+JOB
+fi
+
+# ------------------------------------------------------------------------------
 # Reference
 # ------------------------------------------------------------------------------
 # The RTL as word-level cells, without the scan outputs. The clock gate and
 # the SRAMs are library cells, so every library is given and the job compares
 # them as cells and boxes.
+if [[ -z "${GOLDEN_NETLIST:-}" ]]; then
 library_options=()
 for library in "${libraries[@]}"; do library_options+=(--lib "$library"); done
 # shellcheck disable=SC2086
@@ -100,6 +134,7 @@ threads: $threads
 budget_wall_s: $wall
 report_json: 'report.json'
 JOB
+fi
 
 # ------------------------------------------------------------------------------
 # Proof

@@ -6,16 +6,18 @@
 SIM_DIR        ?= build/tb
 SIM_THREADS    ?= 4
 SIM_PERIOD_NS  ?= 0.851
+SIM_DESIGN     ?= design.json
 
-SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
 SIM_MODELS     := models/fakeram_256x64.sv models/fakeram7_64x28.sv models/cells/ICGx1_ASAP7_75t_L.v
-SIM_SOURCES     = rtl/iommu_pkg.sv $(SIM_MODELS) $(SIM_BENCH) $(filter-out rtl/iommu_pkg.sv,$(SIM_RTL))
+SIM_PACKAGE    := $(firstword $(SIM_RTL))
+SIM_SOURCES     = $(SIM_PACKAGE) $(SIM_MODELS) $(SIM_BENCH) $(filter-out $(SIM_PACKAGE),$(SIM_RTL))
 
 # Runs of the sign-off configuration, as test.seed (a run without +seed has seed 1)
 SIM_RUNS       ?= $(shell python3 -c 'import json, re; print(" ".join( \
                     re.search(r"test=(\w+)", a).group(1) + "." + (re.search(r"seed=(\d+)", a) or [0, "1"])[1] \
-                    for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+                    for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 
 sim_plusargs    = +test=$(basename $(1)) +seed=$(patsubst .%,%,$(suffix $(1))) +period_ns=$(SIM_PERIOD_NS)
 
