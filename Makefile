@@ -14,6 +14,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include formal/formal.mk
 include flow/views.mk
 
@@ -24,19 +25,22 @@ CONFIG_ECO1    ?= signoff/iommu_eco1.toml
 CONFIG_B_ECO1  ?= signoff/iommu_b_eco1.toml
 CONFIG_ECO2    ?= signoff/iommu_eco2.toml
 CONFIG_B_ECO2  ?= signoff/iommu_b_eco2.toml
+CONFIG_ECO3    ?= signoff/iommu_eco3.toml
+CONFIG_B_ECO3  ?= signoff/iommu_b_eco3.toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: help test function function_eco1 signoff
+.PHONY: help test function function_eco1 function_eco3 signoff
 
 help:
 	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
 	@echo "                 sign-off and equivalence, revision B with the pin comparison, ECO 1 on revision A with its"
 	@echo "                 clock case, ECO 2 on revision A with its routed, floorplan and spare checks and equivalence,"
-	@echo "                 and the rebuilt DEFs against the signed-off ones"
+	@echo "                 ECO 3 on revision A with its equivalence and spare checks, and the rebuilt DEFs against the"
+	@echo "                 signed-off ones"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
@@ -44,14 +48,17 @@ help:
 	@echo "                 revision's routed 1.0 layout; eco1_checks runs the own checks of both, eco1_paths the paths"
 	@echo "make eco2_a | eco2_b | picture_eco2_a | picture_eco2_b    ECO 2 (spare cells) on each revision's routed 1.1"
 	@echo "                 layout; eco2_checks runs the own checks of both, eco2_paths the paths before and after"
+	@echo "make eco3_a | eco3_b | picture_eco3_a | picture_eco3_b    ECO 3 (context-write interrupt on the spares) on"
+	@echo "                 each revision's routed 1.2 layout; eco3_dry, eco3_list_a | eco3_list_b the taps and the proof"
+	@echo "                 of the cell list, eco3_checks the own checks of both, eco3_paths the paths before and after"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make mutant_proofs | mutant_proofs_eco1 | mutant_proofs_case    proofs that the two surviving mutants change no"
 	@echo "                 output, on release 1.0's and on the patched RTL (outside CI)"
-	@echo "make views       hand-off views of both revisions with ECO 2, their port timing against the routed blocks and"
+	@echo "make views       hand-off views of both revisions with ECO 3, their port timing against the routed blocks and"
 	@echo "                 a reading in OpenROAD"
-	@echo "make signoff     release 1.2 from a clean build folder, with 1.0 and 1.1 rebuilt and checked against their"
-	@echo "                 recorded DEFs, the whole sign-off of both revisions, the own checks and the views"
-	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2\" for all)"
+	@echo "make signoff     release 1.3 from a clean build folder, with 1.0, 1.1 and 1.2 rebuilt and checked against"
+	@echo "                 their recorded DEFs, the whole sign-off of both revisions, the own checks and the views"
+	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2 1.3\" for all)"
 
 # Function checks need only the sources
 function:
@@ -62,21 +69,26 @@ function:
 function_eco1: eco1_sources
 	$(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1
 
+function_eco3: eco3_sources
+	$(SIGNOFF) run $(CONFIG_ECO3) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco3
+
 # CI: the function checks run beside the layout chain, which builds revision
-# A, revision B, and ECO 1 and ECO 2 on revision A, two targets at a time.
-# Revision A and ECO 2 on it get the routed checks and the equivalence proof;
-# revision B and ECO 1 are held to their signed-off DEFs instead. The function
+# A, revision B, and ECO 1, ECO 2 and ECO 3 on revision A, two targets at a
+# time. Revision A and ECO 2 and ECO 3 on it get the equivalence proof and
+# their own checks; revision B and ECO 1 are held to their signed-off DEFs. The function
 # checks call the command directly, so that no two makes share a stamp.
 TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b compare_pins eco1_a \
   eco1_clock_case eco2_a check_flow_eco2_a equivalence_eco2_a check_floorplan_eco2_a check_spares_eco2_a \
-  check_spares_case
-TEST_DEFS   = build/iommu/6_final.def build/iommu_b/6_final.def build/iommu_eco1/6_final.def build/iommu_eco2/6_final.def
+  check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a
+TEST_DEFS   = build/iommu/6_final.def build/iommu_b/6_final.def build/iommu_eco1/6_final.def build/iommu_eco2/6_final.def \
+  build/iommu_eco3/6_final.def
 
 test:
-	$(MAKE) eco1_sources
+	$(MAKE) eco1_sources eco3_sources
 	status=0; \
 	( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function \
-	  && $(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1; \
+	  && $(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco1 \
+	  && $(SIGNOFF) run $(CONFIG_ECO3) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_eco3; \
 	  echo $$? > build/test_function.status ) > build/test_function.log 2>&1 & \
 	$(MAKE) -j2 $(TEST_LAYOUT) || status=1; \
 	$(MAKE) release_defs RELEASE_DEFS_CHECKED="$(TEST_DEFS)" release_defs_case || status=1; \
@@ -107,28 +119,32 @@ release_defs_case:
 # routed checks of the release it starts from, which run first. SIGNOFF_RELEASES="1.0 1.1 1.2" also signs off
 # the earlier releases, one release at a time: more than two runs at once
 # ran out of memory (47 GB).
-SIGNOFF_RELEASES ?= 1.2
+SIGNOFF_RELEASES ?= 1.3
 RELEASE_DEFS     ?= runs/release_defs.sha256
 RUNS_1.0          = iommu-a:$(CONFIG) iommu-b:$(CONFIG_B)
 RUNS_1.1          = iommu-a-eco1:$(CONFIG_ECO1) iommu-b-eco1:$(CONFIG_B_ECO1)
 RUNS_1.2          = iommu-a-eco2:$(CONFIG_ECO2) iommu-b-eco2:$(CONFIG_B_ECO2)
+RUNS_1.3          = iommu-a-eco3:$(CONFIG_ECO3) iommu-b-eco3:$(CONFIG_B_ECO3)
 CHECKS_1.0        = check_flow check_floorplan scan_shift check_slvt unknowns unknowns_netlist early_ir equivalence \
                     check_flow_b check_floorplan_b scan_shift_b check_slvt_b unknowns_netlist_b early_ir_b equivalence_b \
                     compare_pins
 CHECKS_1.1        = check_flow check_flow_b eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths
 CHECKS_1.2        = check_flow_eco1_a check_flow_eco1_b eco2_checks eco2_paths
+CHECKS_1.3        = check_flow_eco2_a check_flow_eco2_b eco3_checks eco3_paths
 
 signoff:
-	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR)
+	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR) \
+	  $(ECO3_DIR) $(ECO3_A_DIR) $(ECO3_B_DIR)
 	$(MAKE) gds picture
 	$(MAKE) revision_b picture_b
 	$(MAKE) eco1_synth eco1_a eco1_b picture_eco1_a picture_eco1_b
 	$(MAKE) eco2_a eco2_b picture_eco2_a picture_eco2_b
+	$(MAKE) eco3_synth eco3_a eco3_b picture_eco3_a picture_eco3_b
 	$(MAKE) release_defs
 	mkdir -p build/signoff
 	status=0; \
 	for release in $(SIGNOFF_RELEASES); do \
-	  runs="$$(case $$release in 1.0) echo '$(RUNS_1.0)';; 1.1) echo '$(RUNS_1.1)';; 1.2) echo '$(RUNS_1.2)';; esac)"; \
+	  runs="$$(case $$release in 1.0) echo '$(RUNS_1.0)';; 1.1) echo '$(RUNS_1.1)';; 1.2) echo '$(RUNS_1.2)';; 1.3) echo '$(RUNS_1.3)';; esac)"; \
 	  test -n "$$runs" || { echo "signoff: no release $$release"; exit 1; }; \
 	  for run in $$runs; do \
 	    ( $(SIGNOFF) run $${run#*:} $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$${run%%:*} \
@@ -141,7 +157,7 @@ signoff:
 	  done; \
 	done; \
 	for release in $(SIGNOFF_RELEASES); do \
-	  checks="$$(case $$release in 1.0) echo '$(CHECKS_1.0)';; 1.1) echo '$(CHECKS_1.1)';; 1.2) echo '$(CHECKS_1.2)';; esac)"; \
+	  checks="$$(case $$release in 1.0) echo '$(CHECKS_1.0)';; 1.1) echo '$(CHECKS_1.1)';; 1.2) echo '$(CHECKS_1.2)';; 1.3) echo '$(CHECKS_1.3)';; esac)"; \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	$(MAKE) views port_table_case read_views_case || status=1; \

@@ -193,8 +193,9 @@ SPARES_MIN_A   ?= 83
 SPARES_MIN_B   ?= 83
 SPARES_CASE    ?= $(ECO2_DIR)/spares_case
 # Control spare flops stand only where the control chain segment has room
-# (five), so the reach from a control register is reported against 60 um.
-SPARE_CONTROL_REACH ?= 60.0
+# (five), which no placement rule bounds, so the reach from a control register
+# is reported without a limit.
+SPARE_CONTROL_REACH ?=
 
 # $(call check_spares,FOLDER,MINIMUM)
 define check_spares

@@ -1,18 +1,19 @@
 # ==============================================================================
 # views.mk : hand-off views of both revisions and their port timing
 # ==============================================================================
-# Included by the top-level Makefile after eco/eco2.mk. Each revision's views
+# Included by the top-level Makefile after eco/eco3.mk. Each revision's views
 # are written from its final routed database into its own views/ folder. The
-# delivered design is both revisions with ECO 2; VIEWS_A_DIR and VIEWS_B_DIR
-# give an earlier release's views (build/iommu_eco1 and build/iommu_b_eco1
-# for 1.1, build/iommu and build/iommu_b for 1.0).
+# delivered design is both revisions with ECO 3; VIEWS_A_DIR and VIEWS_B_DIR
+# give an earlier release's views (build/iommu_eco2 and build/iommu_b_eco2
+# for 1.2, build/iommu_eco1 and build/iommu_b_eco1 for 1.1, build/iommu and
+# build/iommu_b for 1.0).
 
 SHIFT_SDC      ?= constraints/iommu_shift.sdc
 VIEW_CORNERS   ?= SS TT FF
 VIEW_THREADS   ?= 4
 STA            ?= sta
-VIEWS_A_DIR    ?= $(ECO2_A_DIR)
-VIEWS_B_DIR    ?= $(ECO2_B_DIR)
+VIEWS_A_DIR    ?= $(ECO3_A_DIR)
+VIEWS_B_DIR    ?= $(ECO3_B_DIR)
 
 .PHONY: views views_a views_b port_table_case read_views_case
 

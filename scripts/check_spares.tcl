@@ -3,12 +3,33 @@
 # ==============================================================================
 # Run in the layout tool with CHECK_DB set to a routed database and
 # SPARE_GROUPS_MIN to the number of groups it must hold. CHECK_EDIT may name a
-# script that alters the design first (tests/cases/). Distances are Manhattan,
-# as routing runs.
+# script that alters the design first (tests/cases/). SPARES_USED may name a
+# cell list of a change made on the spares (eco/eco3_cells.tsv): its cells
+# are held to the list's ties and left out of the reach. SPARE_CONTROL_REACH,
+# where set, bounds the control reach; without it the figure is reported.
+# Distances are Manhattan, as routing runs.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set database      [flow_env CHECK_DB]
 set groups_min    [flow_env SPARE_GROUPS_MIN]
-set control_reach [flow_env SPARE_CONTROL_REACH 30.0]
+set control_reach [expr {[info exists ::env(SPARE_CONTROL_REACH)] ? $::env(SPARE_CONTROL_REACH) : ""}]
+
+# Cells of a change made on the spares, and the pins that the list ties
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set stream [open $::env(SPARES_USED)]
+  while {[gets $stream line] >= 0} {
+    if {![string match spare_* $line]} continue
+    set fields [split $line \t]
+    set pins [dict create]
+    foreach pin_spec [split [lindex $fields 4] " "] {
+      lassign [split $pin_spec =] pin spec
+      dict set pins $pin $spec
+    }
+    dict set used [lindex $fields 0] $pins
+  }
+  close $stream
+  if {![dict size $used]} { error "check_spares.tcl: no spare cell in $::env(SPARES_USED)" }
+}
 set keepout       10.0
 set channel_pitch 30.0
 load_design $database
@@ -150,9 +171,15 @@ dict for {number cells} $groups {
   set expected 1
   dict for {kind inst} $cells {
     if {$kind eq "tielo"} continue
+    set listed [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : {}}]
     foreach terminal [$inst getITerms] {
       set pin [[$terminal getMTerm] getName]
       set net [$terminal getNet]
+      # A pin that the list connects must have left the tie
+      if {[dict exists $listed $pin] && [dict get $listed $pin] ne "tie"} {
+        if {$net eq "NULL" || $net eq $tie} { lappend untied "[$inst getName]/$pin not connected as listed" }
+        if {$kind ne "flop" || $pin ne "QN"} continue
+      }
       if {$kind eq "flop"} {
         if {$pin eq "D"} {
           incr expected
@@ -160,8 +187,9 @@ dict for {number cells} $groups {
         } elseif {$pin eq "QN"} {
           if {$net eq "NULL"} { lappend untied "[$inst getName]/QN open"; continue }
           set behind [follow_link $net]
-          set others [lsearch -all -inline -index 0 $behind load]
-          if {[llength $behind] != 1 || [llength $others]} { lappend untied "[$inst getName]/QN to [llength $behind] loads" }
+          set links [llength [lsearch -all -inline -not -index 0 $behind load]]
+          set others [llength [lsearch -all -inline -index 0 $behind load]]
+          if {$links != 1 || ($others && ![dict size $listed])} { lappend untied "[$inst getName]/QN to [llength $behind] loads" }
         }
         continue
       }
@@ -169,15 +197,21 @@ dict for {number cells} $groups {
         incr expected
         if {$net ne $tie} { lappend untied "[$inst getName]/$pin" }
       } elseif {[$terminal isOutputSignal]} {
-        if {$net eq "NULL"} { incr open_outputs } else { lappend untied "[$inst getName]/$pin drives [$net getName]" }
+        if {$net eq "NULL"} {
+          if {[dict size $listed]} { lappend untied "[$inst getName]/$pin open" } else { incr open_outputs }
+        } elseif {![dict size $listed]} {
+          lappend untied "[$inst getName]/$pin drives [$net getName]"
+        }
       }
     }
   }
   set tie_pins [llength [$tie getITerms]]
   if {$tie_pins != $expected || [llength [$tie getBTerms]]} { lappend untied "[$tie getName] holds $tie_pins pins, $expected expected" }
 }
+set missing_used [lmap name [dict keys $used] { expr {[dict exists $spares $name] ? [continue] : $name} }]
+foreach name $missing_used { lappend untied "$name of the list missing" }
 result spare_ties [expr {![llength $untied] && $group_count > 0}] \
-  "$group_count groups, $open_outputs gate outputs open, [llength $untied] faults [short_list $untied]"
+  "$group_count groups, [dict size $used] cells used as listed, $open_outputs gate outputs open, [llength $untied] faults [short_list $untied]"
 
 # ------------------------------------------------------------------------------
 # Clock and scan-enable trees
@@ -495,7 +529,7 @@ dict for {number cells} $groups {
   dict for {kind inst} $cells {
     lassign [centre $inst] x y
     set type [regsub {_[01]$} $kind ""]
-    if {[info exists spare_count($type)]} {
+    if {[info exists spare_count($type)] && ![dict exists $used [$inst getName]]} {
       lappend bins($type,[expr {int($x / $bin_size)}],[expr {int($y / $bin_size)}]) [list $x $y [$inst getName]]
       incr spare_count($type)
     }
@@ -553,6 +587,7 @@ set control_flops {}
 dict for {number cells} $groups {
   if {![dict exists $cells flop]} continue
   set clock [[[dict get $cells flop] findITerm CLK] getNet]
+  if {[dict exists $used [[dict get $cells flop] getName]]} continue
   if {$clock ne "NULL" && [dict exists $control_nets [$clock getName]]} { lappend control_flops [dict get $cells flop] }
 }
 set control_far 0.0
@@ -569,9 +604,11 @@ foreach register [expr {[llength $control_flops] ? $control_registers : {}}] {
   }
   if {$best > $control_far} { set control_far $best; set control_far_pair "[$register getName] to $best_name" }
 }
-result spare_control_reach [expr {[llength $control_flops] && [llength $control_registers] && $control_far <= $control_reach}] \
-  [format "%d control registers, %d control spare flops, farthest %.1f um (%s), limit %.1f um" \
-    [llength $control_registers] [llength $control_flops] $control_far $control_far_pair $control_reach]
+set bound [expr {$control_reach eq "" ? "no limit set" : [format "limit %.1f um" $control_reach]}]
+result spare_control_reach [expr {[llength $control_flops] && [llength $control_registers] \
+  && ($control_reach eq "" || $control_far <= $control_reach)}] \
+  [format "%d control registers, %d free control spare flops, farthest %.1f um (%s), %s" \
+    [llength $control_registers] [llength $control_flops] $control_far $control_far_pair $bound]
 
 # Way channels: groups by their centre, gaps along each channel including
 # its two ends

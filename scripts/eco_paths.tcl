@@ -87,13 +87,30 @@ if {[info exists ::env(PATHS_CELLS)] && $::env(PATHS_CELLS) ne ""} {
   }
   close $cells_file
 }
-foreach pattern {u_miss_handler.flt_write* u_fault_log.entry[*][72]* u_csr_slave.csr_rdata[4]* \
+foreach pattern {u_miss_handler.flt_write* u_fault_log.entry[*][72]* u_csr_slave.csr_rdata[3]* u_csr_slave.csr_rdata[4]* \
                  u_csr_slave.csr_rdata[8]* u_csr_slave.csr_rdata[9]*} {
   foreach cell [get_cells -quiet $pattern] {
     set data [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
     if {[llength $data]} { worst [get_full_name $cell] -to $data }
   }
 }
+
+# The registers that ECO 3's cell list drives, the completion pulses of the
+# context write and the invalidation, and the interrupt and read data
+if {[info exists ::env(PATHS_FLOPS)] && $::env(PATHS_FLOPS) ne ""} {
+  foreach name $::env(PATHS_FLOPS) {
+    set data [get_pins -quiet $name/D]
+    if {[llength $data] != 1} { error "eco_paths.tcl: no flop $name" }
+    worst "$name" -to $data
+    worst "$name from ctx_done_hold" -from [get_cells -quiet {u_maintenance.ctx_done_hold*}] -to $data
+  }
+}
+worst completion_pulse_inv -from [get_cells -quiet {u_maintenance.inv_done_hold*}] \
+  -to [get_pins -quiet -of_objects [get_cells -quiet {u_csr_slave.inv_done_flag*}] -filter "name == D"]
+worst csr_irq -to [get_pins -quiet -of_objects [get_cells -quiet {u_csr_slave.csr_irq*}] -filter "name == D"]
+worst csr_rdata -to [get_pins -quiet -of_objects [get_cells -quiet {u_csr_slave.csr_rdata*}] -filter "name == D"]
+worst csr_rdata_port -to [get_ports {csr_rdata[*]}]
+worst csr_irq_port -to [get_ports csr_irq]
 if {[llength [get_cells -quiet {u_miss_handler.flt_write*}]] == 0} {
   puts $stream [format "new registers\t%s\tabsent\t\t" $corner]
 }

@@ -1,0 +1,47 @@
+# ============================================================================
+# iommu_b_eco3.toml : sign-off configuration of revision B, release 1.3
+# ============================================================================
+include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco3_common.toml",
+           "signoff/iommu_b_bumps.toml"]
+name = "iommu-b-eco3"
+
+[files]
+synth = "build/eco3/1_synth.v"
+def = "build/iommu_b_eco3/6_final.def"
+gds = "build/iommu_b_eco3/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against release 1.2 of revision B
+# ----------------------------------------------------------------------------
+[frozen]
+start = "build/iommu_b_eco2/6_final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+reason = """the context-write interrupt is wired from spare cells that release 1.2 placed, in metal only: \
+every cell, fill cell and clock-tree sink stays where it stands; logic and netlist are left out because the \
+function changes, and equivalence proves the routed netlist against the patched RTL's synthesis"""
+
+# ----------------------------------------------------------------------------
+# Goals of the change
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 67452
+
+[[goal]]
+figure = "nets_rerouted"
