@@ -68,3 +68,13 @@ define run_equivalence_case
 	  if [ $$status -ne 1 ] || ! grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(2); then \
 	  echo "equivalence.sh exit $$status on the broken netlist, a difference was expected"; exit 1; fi
 endef
+
+# $(call run_equivalence_refusal,FOLDER,LOG): the same where the broken part
+# sits behind registers that the search can't pair, which it reports as no
+# relation between the registers; a time-out or a crash still fails
+define run_equivalence_refusal
+	$(EQUIV_RUN) $(1) > $(2) 2>&1; status=$$?; tail -3 $(2); \
+	  if ! { [ $$status -eq 1 ] && grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(2); } && \
+	     ! { [ $$status -eq 2 ] && grep -q '^Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers' $(2); }; then \
+	  echo "equivalence.sh exit $$status on the broken netlist, a difference or no relation was expected"; exit 1; fi
+endef
