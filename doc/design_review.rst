@@ -13,7 +13,9 @@ to R18 from a second review of the plan as fixed. R19 to R21 were found while th
 revision B section of the plan against the requirements alone. R26 to R37 come from a review of the ECO 1 section of
 the plan, against the requirements and the changed interface specification alone. S1 to S5 come from a review of
 the ECO 2 section of the plan (spare cells, paid for by area recovery) against the requirements and the released
-design alone. Each fix is part of the Karonga-IOMMU design plan.
+design alone. T1 to T3 come from a review of the ECO 3 section of the plan (a context-write interrupt made in metal
+only) against the requirements, the changed interface specification and the released netlist. Each fix is part of
+the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
 covers the finding. Section 2 gives the state of each finding in the design as built. The findings are listed in the
@@ -216,6 +218,27 @@ S5     The way channels run 85 um       serious   Groups in channel rows without
        unbroken; with hold-buffer rows            hold buffers, at least one every    channel and reach by region on both
        barred a comparator is 43 um               30 um.                              revisions (r28).
        from any group.
+T1     The change needs about 46        serious   Every term is qualified by          Proof of the spliced list against
+       spare cells, not twenty, and               ``write_go`` or ``ar_held`` and     the patched synthesis on both
+       a clear of bit 3 decoded                   the reset; the change is written    revisions, and its swapped-read
+       without ``write_go`` stands                as a cell list, spliced into each   case; bench run ``ctx_irq``
+       after a write of 0x8 to 0x060,             1.2 netlist and proved before       (clear then a second completion,
+       clearing every later                       layout; 55 spares of nine groups;   read held across a completion) and
+       completion.                                no cell is added if it does not     the standing-clear fault.
+                                                  fit.
+T2     The netlist has no enable net    serious   The enable is built from the write  ``make eco3_dry`` on both 1.2
+       on ``irq_enable`` and no single            strobes; the reset is the copy      databases, its renamed-register
+       control reset net, two nets the            that synthesis built from           case, and the proofs with
+       plan taps.                                 ``stage2``, ``test_mode`` and       ``test_mode`` free.
+                                                  ``ctl_rst_n``, found by that
+                                                  structure; every tap is a named
+                                                  register pin, and the script stops
+                                                  on a missing one.
+T3     An xp33 spare reaches the slew   serious   No xp33 net longer than 40 um; the  The script's table of each new
+       limit at about 9 fF (50 um),               four spans from the north band run  net's driver and routed length,
+       while the change spans 120 um              on spare ``BUFx2`` repeaters,       which fails a net over the limit;
+       or more.                                   counted apart from any hold fix.    sign-off's electrical check at the
+                                                                                      slow corner; the path table.
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built

@@ -1037,6 +1037,164 @@ and the equivalence proof compares the routed netlist with the patched RTL. ``ma
 handshake, the credit counters, the drain paths and every downsized cell's worst path before and after, and fails if
 the handshake loses more than 0.5 ps or a downsized cell's worst path at the slow corner keeps less than 40 ps.
 
+ECO 3: context-write interrupt
+==============================
+
+ECO 3 gives a completed context write its own interrupt, ``IRQ_STATUS[3]`` with its enable ``IRQ_ENABLE[3]``, and
+raises the version in ``ID[15:8]`` to 0x03, as the interface specification gives them. It is made in metal only on
+both revisions of release 1.2, from the spare cells that ECO 2 placed: no cell is added, removed, moved or resized,
+and fill and the clock tree stay. Releases 1.0, 1.1 and 1.2 stay buildable as released.
+
+Sources and reference
+---------------------
+
+``eco/eco3_rtl.patch`` is applied after ECO 1's RTL patch to a copy of the frozen RTL (``csr_slave`` and the
+version), and ``eco/eco3_tb.patch`` after ECO 1's bench patch, so the locked bench files stay as they are. The
+patched copy is synthesized as every release is (``make eco3_synth``). That netlist is ``files.synth`` of both
+sign-off configurations and the reference of every proof of ECO 3, and is itself proved against the patched RTL
+(``make equivalence_eco3_synth``). The bench of release 1.3 runs twelve tests, the most that sign-off's design check
+takes, so the new ``ctx_irq`` run takes the place of the second random seed (``+test=random +seed=9``).
+
+Taps
+----
+
+Every net that the change reads is found by name in each 1.2 database (``eco/eco3_taps.tsv``): the QN pin of
+``aw_word[9:0]``, ``ar_word[9:0]``, ``aw_held``, ``w_held``, ``ar_held``, ``w_strobe[0]``, ``w_data[3]`` and
+``ctx_done_hold``, and the D pin of ``csr_irq``, ``csr_rdata[3]`` and ``csr_rdata[8]``. Each QN carries the
+complement of its register. The control reset has no net of its own in the netlist, so the change reads the net
+that synthesis built as its complement from ``u_ctl_reset_sync.stage2`` and the two ports: ``stage2``'s QN feeds one
+NOR2 with the buffered ``test_mode``, whose output feeds an AO21 with the buffered ``ctl_rst_n`` and ``test_mode``.
+The script checks that structure, follows each input back through buffers to its port, and takes the copy of the
+AO21's output behind buffers that lies nearest the cells that read it. The proof below confirms it. The script
+stops on any tap it cannot find, and ``make eco3_dry`` runs the queries alone on both databases; on a database whose
+``aw_word[9]`` carries another name it stops (``make eco3_dry_case``, ``tests/cases/eco3_renamed_tap.tcl``).
+
+Logic
+-----
+
+The address and data registers hold their values after a transfer, so each new term is qualified by the cycle in
+which the transfer is live, ``write_go`` (``aw_held & w_held``) or ``ar_held``, and by the control reset, and the
+read terms enter ``csr_rdata``'s next state behind ``ar_held`` and the reset as its released bits do. Each spare
+flop has only QN, so each new register holds its own value and the gates read its complement.
+
+- Write decode of 0x060 and 0x064 from ``aw_word``, ``write_go`` and ``w_strobe[0]``.
+- ``IRQ_STATUS[3]``: D = ~reset & (``ctx_done_hold`` | (bit & ~clear)), the clear being the write of 0x060 with
+  ``w_data[3]``, so a completion wins over a clear in the same cycle.
+- ``IRQ_ENABLE[3]``: D = ~reset & (write of 0x064 ? ``w_data[3]`` : bit).
+- ``csr_irq``: D = released next state | (~reset & status & enable).
+- ``csr_rdata[3]``: D = released next state | (~reset & ``ar_held`` & (0x060 read & status | 0x064 read & enable)).
+- ``csr_rdata[8]``: D = released next state | (~reset & ``ar_held`` & ``ar_word`` = 0), bit 8 of ``ID``.
+
+The registers lie in two places. ``aw_word``, ``ar_word[9:4]`` and the three held flags stand in the north band at
+y = 235 to 238 um, near the AXI4-Lite pins. ``ar_word[3:0]``, ``w_strobe[0]``, ``w_data[3]``, ``ctx_done_hold``,
+``csr_irq``, ``csr_rdata`` and the reset's buffered copies stand in the east leg at y = 96 to 133 um, 130 um
+further south. The north decodes into four signals (the write of 0x060, the write of 0x064, and a live read with
+``ar_word[9:4]`` = 0 or 1), each carried south by a spare ``BUFx2``, and the east finishes the decode and drives
+the five D pins. Of the five control-clock spare flops, those of groups 048 and 053 in the east leg stand nearest
+the east registers and hold ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``. The gates were assigned to the spares of the
+nine nearest groups so that every net driven by an ``xp33`` gate stays short, by minimizing the estimated wire
+length over the cells' places. The list uses 55 spare cells, given in the following table (``eco/eco3_cells.tsv``,
+which the script applies; ``tie`` is the group's tie net, and the other names are the taps and the new nets).
+
+===========  =========  ======================================================  ==============================================
+Cell         Type       Function                                                Pins
+===========  =========  ======================================================  ==============================================
+081_oai21    OAI21xp33  write decode: aw_word[9:8] == 0                         A1=naw9 A2=tie B=naw8 Y=w1
+081_aoi22    AOI22xp33  write decode: aw_word[7:6] == 0                         A1=naw7 A2=naw6 B1=tie B2=tie Y=w2
+081_nand2_1  NAND2xp33  write decode: aw_word[5] == aw_word[2] == 0             A=naw5 B=naw2 Y=w3
+082_nor2_0   NOR2xp33   write decode: aw_word[4:3] == 3                         A=naw4 B=naw3 Y=w4
+082_nor2_1   NOR2xp33   write_go (aw_held & w_held)                             A=nawh B=nwh Y=w5
+080_nor2_1   NOR2xp33   write decode: aw_word[9:6] == 0                         A=w1 B=w2 Y=w6
+082_nand2_1  NAND2xp33  write decode: write_go & aw_word[4:3] == 3              A=w4 B=w5 Y=w7
+081_nor2_0   NOR2xp33   write decode: aw_word[5,4,3,2] and write_go             A=w3 B=w7 Y=w8
+080_nand2_1  NAND2xp33  write decode: 0x018/0x019 less bits 1:0, low            A=w6 B=w8 Y=w9
+081_inv_0    INVxp33    aw_word[1]                                              A=naw1 Y=a1
+081_nor2_1   NOR2xp33   write_go & aw_word[9:1] == 0x00C                        A=w9 B=a1 Y=w10
+081_inv_1    INVxp33    aw_word[0]                                              A=naw0 Y=a0
+082_oai21    OAI21xp33  write of IRQ_STATUS live, low                           A1=w10 A2=tie B=naw0 Y=S18nx
+081_nand2_0  NAND2xp33  write of IRQ_ENABLE live, low                           A=w10 B=a0 Y=S19nx
+082_nand2_0  NAND2xp33  read decode: ar_word[9:8] == 0                          A=nar9 B=nar8 Y=r1
+082_aoi22    AOI22xp33  read decode: ar_word[7:6] == 0                          A1=nar7 A2=nar6 B1=tie B2=tie Y=r2
+070_nor2_0   NOR2xp33   read decode: ar_word[9:6] == 0                          A=r1 B=r2 Y=r3
+070_nand2_1  NAND2xp33  read decode: ar_word[9:5] != 0                          A=r3 B=nar5 Y=r4
+070_nor2_1   NOR2xp33   ar_held & ar_word[9:5] == 0                             A=r4 B=narh Y=r5
+070_inv_0    INVxp33    ar_word[4]                                              A=nar4 Y=a4
+070_aoi22    AOI22xp33  read with ar_word[9:4] == 0 live, low                   A1=r5 A2=nar4 B1=tie B2=tie Y=RLnx
+070_nand2_0  NAND2xp33  read with ar_word[9:4] == 0x01 live, low                A=r5 B=a4 Y=RHnx
+070_buf      BUFx2      repeater of the IRQ_STATUS write                        A=S18nx Y=S18n
+081_buf      BUFx2      repeater of the IRQ_ENABLE write                        A=S19nx Y=S19n
+067_buf      BUFx2      repeater of the low read decode                         A=RLnx Y=RLn
+082_buf      BUFx2      repeater of the high read decode                        A=RHnx Y=RHn
+053_nor2_1   NOR2xp33   w_strobe[0] & w_data[3]                                 A=nws0 B=nwd3 Y=q
+053_inv_1    INVxp33    ~(w_strobe[0] & w_data[3])                              A=q Y=qn
+053_nor2_0   NOR2xp33   clear of IRQ_STATUS[3] (write_go, 0x060, strobe, data)  A=S18n B=qn Y=clr3
+049_oai21    OAI21xp33  next IRQ_STATUS[3] before reset                         A1=nf A2=clr3 B=ncdh Y=g
+049_nand2_1  NAND2xp33  reset term of IRQ_STATUS[3], low                        A=rstn B=g Y=gd
+048_inv_1    INVxp33    D of IRQ_STATUS[3]                                      A=gd Y=DF
+057_nor2_0   NOR2xp33   write of IRQ_ENABLE with wstrb[0]                       A=S19n B=nws0 Y=wen3
+057_inv_1    INVxp33    no write of IRQ_ENABLE                                  A=wen3 Y=wen3n
+057_aoi22    AOI22xp33  next IRQ_ENABLE[3] before reset                         A1=wen3 A2=nwd3 B1=wen3n B2=ne Y=m
+057_nand2_0  NAND2xp33  reset term of IRQ_ENABLE[3], low                        A=rstn B=m Y=md
+057_inv_0    INVxp33    D of IRQ_ENABLE[3]                                      A=md Y=DE
+048_nor2_1   NOR2xp33   IRQ_STATUS[3] & IRQ_ENABLE[3]                           A=nf B=ne Y=s
+048_aoi22    AOI22xp33  csr_irq next state, low                                 A1=old:irq A2=old:irq B1=rstn B2=s Y=ia
+048_inv_0    INVxp33    D of csr_irq                                            A=ia Y=Dirq
+048_nand2_1  NAND2xp33  ar_word[2:1] == 0, low                                  A=nar2 B=nar1 Y=k21
+049_nor2_0   NOR2xp33   ar_word[3:1] == 4                                       A=nar3 B=k21 Y=y
+049_inv_1    INVxp33    ar_word[0]                                              A=nar0 Y=r0
+049_aoi22    AOI22xp33  bit 3 of IRQ_STATUS or IRQ_ENABLE by ar_word[0]         A1=nar0 A2=nf B1=r0 B2=ne Y=M
+053_nand2_1  NAND2xp33  read bit 3 at 0x060/0x064 less bits 9:4, low            A=y B=M Y=z
+057_nor2_1   NOR2xp33   read bit 3 at 0x060/0x064 live                          A=RHn B=z Y=t3
+053_aoi22    AOI22xp33  csr_rdata[3] next state, low                            A1=old:rdata3 A2=old:rdata3 B1=rstn B2=t3 Y=ra
+053_nand2_0  NAND2xp33  D of csr_rdata[3]                                       A=ra B=ra Y=Dr3
+049_nand2_0  NAND2xp33  ar_word[3] == ar_word[0] == 0, low                      A=nar3 B=nar0 Y=b1
+049_nor2_1   NOR2xp33   ar_word[3:0] == 0                                       A=b1 B=k21 Y=b2
+048_nand2_0  NAND2xp33  reset and ar_word[3:0] == 0, low                        A=b2 B=rstn Y=b4
+048_nor2_0   NOR2xp33   old csr_rdata[8] next state, inverted                   A=old:rdata8 B=old:rdata8 Y=nD8
+048_oai21    OAI21xp33  D of csr_rdata[8]                                       A1=RLn A2=b4 B=nD8 Y=Dr8
+048_flop     SDFHx1     IRQ_STATUS[3] (ctx_done_flag), QN = ~IRQ_STATUS[3]      D=DF
+053_flop     SDFHx1     IRQ_ENABLE[3], QN = ~IRQ_ENABLE[3]                      D=DE
+===========  =========  ======================================================  ==============================================
+
+Three spares stand in for a function that their group has run short of: an ``AOI22`` with B1 and B2 on the tie is a
+NAND2, an ``AOI22`` with each input pair joined is a NOR2, and an ``OAI21`` with A2 on the tie is a NAND2. A NAND2 or
+NOR2 with both inputs joined is an inverter. Every unused input stays on its tie.
+
+Proof of the list
+-----------------
+
+The script splices the list into each 1.2 database without routing (``make eco3_list_a``, ``eco3_list_b``), and
+the netlist written from it is proved equivalent to the synthesis of the patched RTL, with ``test_mode`` free and
+``scan_en`` held low, before any layout work. The proof pairs registers by name, and a spare flop keeps its own name
+in the layout, so the netlist copy for the proof names each of the two flops after the register that synthesis made
+for it (``eco/eco3_names.tcl``); a wrong pairing would fail the proof. Against the patched RTL directly, the search
+found no relation between the registers within its 480 s (run r30), so the chain is the spliced netlist against the
+patched synthesis and that synthesis against the patched RTL. The list with the two read offsets swapped is
+rejected (``make eco3_list_case``, ``tests/cases/eco3_swapped_read.sed``).
+
+Drive
+-----
+
+Every spare gate is an ``xp33`` cell, whose slew at the slow corner reaches the library's limit at about 9 fF. No
+net that one drives may be longer than 40 um routed. The four signals from the north band run 122 to 160 um and are
+driven by spare ``BUFx2`` cells (maximum capacitance 92 fF). The script writes each new net's driver and routed
+length into ``eco3_nets.tsv`` and fails a net over the limit.
+
+Routing and frozen items
+------------------------
+
+The tie nets of the nine groups, the three released next-state nets that lost their D pin and the new nets lose their
+wires and are routed again whole (65 nets); a tapped net that only gains a pin keeps its wires, and the router adds
+the stub (29 nets). Fill stays where it is, and the router works around it on M2 to M7, with M1 for pin access as
+everywhere. The database is then the final one, and the release's final script writes its views.
+
+Sign-off holds each revision against its own 1.2 layout: base layers (every cell and fill cell in its place), ports,
+pin shapes, outline and the clock tree. ``logic`` and ``netlist`` are left out because the function changes, and
+equivalence proves the routed netlist against the patched synthesis. Goals: no cell added, removed, moved or resized,
+the die area, and ``nets_rerouted`` recorded. ``make eco3_paths`` times the new paths, the completion pulses,
+``csr_irq``, ``csr_rdata`` and the request handshake before and after, and fails if the handshake loses more than
+0.5 ps or a new path has negative slack.
+
 Deviations from the architecture plan
 =====================================
 
@@ -1089,6 +1247,20 @@ Spare flop clock leaf            The nearest leaf of its domain that has no     
 Credit counters' keep-out        Their registers and the gates within eight     A repair buffer nine cells back, in a way
                                  cells of their next state (the counters in     channel, barred that channel's middle group.
                                  the architecture plan, section 12)
+ECO 3 groups                     Nine groups in three regions: 080 to 082 of    The registers that the change reads and
+                                 the north band, 067 and 070 of the notch       drives stand in the north band and, 130 um
+                                 channel, 048, 049, 053 and 057 of the east     south, in the east leg, and the decode is
+                                 leg (at least seven north-band groups in the   split between them so that no xp33 net is
+                                 architecture plan, section 13)                 longer than 40 um.
+ECO 3 reset tap                  The copy of the complemented control reset     The netlist has no control reset net; this
+                                 that synthesis built from ``stage2``,          net is found by its structure from the
+                                 ``test_mode`` and ``ctl_rst_n`` (the three     register and the two ports, the proof
+                                 nets themselves in the architecture plan,      confirms it, and it saves the long wires
+                                 section 13)                                    to the ports at the north edge.
+ECO 3 proof                      The spliced and routed netlists against the    The search against the RTL found no
+                                 patched synthesis, and the synthesis against   relation between the registers within its
+                                 the patched RTL                                budget.
+Bench of release 1.3             ``ctx_irq`` replaces ``+test=random +seed=9``  Sign-off's design check takes twelve runs.
 ===============================  =============================================  ===============================================
 
 The first five rows answer findings R14 to R18 of the Karonga-IOMMU design review, which lists each case with its
