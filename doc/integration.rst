@@ -673,3 +673,66 @@ Timing                          Sign-off's worst setup is +3.8 ps (A) and +12.2 
                                 Clock slew at the registers is 53.8 ps and 56.2 ps at the typical corner.
 Static drop                     Unchanged: 2.65% in revision A, 2.14% in revision B
 ==============================  ===================================================================================
+
+Changes in release 1.3
+======================
+
+Release 1.3 is ECO 3 on both revisions of release 1.2: a completed context write raises ``IRQ_STATUS[3]``, which
+``IRQ_ENABLE[3]`` lets through to ``csr_irq``, and ``ID[15:8]`` reads 0x03, so ``ID`` reads 0x00000304 in both
+revisions (interface specification, section on registers). A context write that a core reset drops sets no bit. The
+change is made in metal only from spare cells, and sign-off's frozen check holds the following against release 1.2
+(r32).
+
+==============================  ===================================================================================
+Item                            Change from release 1.2
+==============================  ===================================================================================
+Registers                       ``IRQ_STATUS[3]`` (R/W1C) and ``IRQ_ENABLE[3]`` (RW, reset 0), version 0x03. Every
+                                other register, field and reset value is as in release 1.2.
+Ports, pin shapes, outline      None. The abstract, the pin tables of section 6 and the bump plan stand.
+Cells and fill                  None added, removed, moved or resized; 55 spare cells are wired in their places.
+Clock tree                      Unchanged. The two new registers are spare flops that were already clock sinks.
+Scan chains                     Unchanged: 1,192 and 1,193 flops, the two new registers among them.
+Wires                           65 nets routed again whole and 29 tapped nets with a new stub, on M2 to M7.
+==============================  ===================================================================================
+
+Software tells the versions apart by ``ID[15:8]``: with 0x01 or 0x02, ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` read
+0 and a context write's end is seen only as ``STATUS[2]`` falling.
+
+The spares that ECO 3 used are given in the following table; the design plan, section on ECO 3, lists each cell
+and its nets. The flops of groups 048 and 053 hold ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``, so three control-clock
+spare flops remain (groups 061, 067 and 082).
+
+=========================================  ===========================  ============================================
+Groups                                     Region                       Cells used
+=========================================  ===========================  ============================================
+080, 081, 082                              North band                   16 gates and 2 ``BUFx2``
+067, 070                                   Notch channel                6 gates and 2 ``BUFx2``
+048, 049, 053, 057                         East leg                     27 gates and 2 ``SDFHx1`` (control clock)
+=========================================  ===========================  ============================================
+
+Every other spare input stays on its tie net. The reach of the spares that remain, as the range over the nine types
+by region (spare check, r30), is given in the following table. Only the regions whose groups ECO 3 used changed.
+
+================  ===============  ===============
+Region            Revision A (um)  Revision B (um)
+================  ===============  ===============
+Way channels      17.2 to 20.9     17.2 to 20.9
+North band        18.3 to 47.0     18.3 to 47.0
+Walker strip      25.4 to 26.3     25.4 to 26.3
+Notch channel     35.5 to 48.8     35.5 to 48.8
+South band        40.7 to 43.4     42.4 to 46.1
+East leg          44.1 to 48.8     44.1 to 48.8
+Other rows        58.2 to 60.1     44.2 to 46.3
+================  ===============  ===============
+
+The farthest control register from a free control-clock spare flop is now ``u_ctl_reset_sync.stage2``, 80.1 um from
+group 061's (53.6 um in release 1.2). No placement rule bounds this figure, since control flops stand only where
+the control chain segment has room, so the spare check reports it without a limit.
+
+Clock slew at the registers is 53.8 ps (A) and 56.2 ps (B) at the typical corner, against a limit of 60 ps, and
+ECO 3 leaves it as it was (r31, r32). Both figures are set by spare flops of the walker strip, ``spare_068_flop`` on
+``clknet_leaf_17_clk`` and ``spare_065_flop`` on ``clknet_leaf_22_clk``, whose clock stubs run 55 and 32 um from
+the nearest register of their leaf. A fix that uses these two flops keeps their clock pins and leaves the figure as
+it is. A fix must not add a clock sink to these two leaves: in the model of r31, one more ``SDFHx1`` with a 20 um
+stub reads 58 to 62 ps there, and 63 to 77 ps with a 40 um stub. ``make clock_slew`` lists the worst clock pins and
+their leaves of each layout of releases 1.2 and 1.3.

@@ -279,7 +279,7 @@ $(eval $(call unknowns_netlist_target,unknowns_netlist_eco3_b,$(ECO3_B_DIR)/6_fi
 # every new path keeps positive slack.
 ECO3_PATHS_DIR ?= $(ECO3_DIR)/paths
 ECO3_FLOPS      = $(shell sed -n 's/^\(spare_[0-9]*_flop\)\t.*/\1/p' eco/eco3_cells.tsv)
-ECO3_FLOOR      = --floor spare_@slow=0 --floor spare_@fast=0 --floor csr_@slow=0 --floor csr_@fast=0
+ECO3_FLOOR      = --floor spare_@$$corner=0 --floor csr_@$$corner=0 --floor completion_@$$corner=0
 
 .PHONY: eco3_paths
 eco3_paths:
@@ -298,3 +298,31 @@ eco3_paths:
 	    > $(ECO3_PATHS_DIR)/$${revision}_$$corner.txt || exit 1; \
 	done; done
 	@cat $(ECO3_PATHS_DIR)/a_slow.txt $(ECO3_PATHS_DIR)/a_fast.txt
+
+# ------------------------------------------------------------------------------
+# Clock slew at the registers
+# ------------------------------------------------------------------------------
+# The worst register clock pins and their leaves at the typical corner, where
+# sign-off's limit applies, on each layout of releases 1.2 and 1.3, with the
+# flow's extraction (0.8 to 1.5 ps below sign-off's, run r31). The case runs
+# without parasitics and must fail.
+SLEW_DIR ?= $(ECO3_DIR)/slew
+
+.PHONY: clock_slew clock_slew_case
+clock_slew:
+	@mkdir -p $(SLEW_DIR)
+	for run in a_eco2:$(ECO2_A_DIR) a_eco3:$(ECO3_A_DIR) b_eco2:$(ECO2_B_DIR) b_eco3:$(ECO3_B_DIR); do \
+	  SLEW_DB=$(abspath $${run#*:})/6_final.odb SLEW_SPEF=$(abspath $${run#*:})/6_final.spef SLEW_CORNER=typical \
+	  SLEW_OUT=$(abspath $(SLEW_DIR))/$${run%%:*}.tsv SLEW_LEAVES=$(abspath $(SLEW_DIR))/$${run%%:*}_leaves.tsv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	    $(call run_layout,scripts/clock_slew.tcl,$(SLEW_DIR)/$${run%%:*}.log); \
+	  grep '^clock_slew: .*corner' $(SLEW_DIR)/$${run%%:*}.log; \
+	done
+
+clock_slew_case:
+	@mkdir -p $(SLEW_DIR)
+	@if SLEW_DB=$(abspath $(ECO3_A_DIR))/6_final.odb SLEW_SPEF=$(abspath $(SLEW_DIR))/missing.spef SLEW_CORNER=typical \
+	  SLEW_OUT=$(abspath $(SLEW_DIR))/case.tsv PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  $(LAYOUT_RUN) scripts/clock_slew.tcl > $(SLEW_DIR)/case.log 2>&1; then \
+	  echo "clock_slew.tcl ran without parasitics"; exit 1; fi
+	@grep -x "clock_slew: $(abspath $(SLEW_DIR))/missing.spef is missing" $(SLEW_DIR)/case.log

@@ -98,12 +98,14 @@ foreach pattern {u_miss_handler.flt_write* u_fault_log.entry[*][72]* u_csr_slave
 # The registers that ECO 3's cell list drives, the completion pulses of the
 # context write and the invalidation, and the interrupt and read data
 if {[info exists ::env(PATHS_FLOPS)] && $::env(PATHS_FLOPS) ne ""} {
+  set new_data {}
   foreach name $::env(PATHS_FLOPS) {
     set data [get_pins -quiet $name/D]
     if {[llength $data] != 1} { error "eco_paths.tcl: no flop $name" }
     worst "$name" -to $data
-    worst "$name from ctx_done_hold" -from [get_cells -quiet {u_maintenance.ctx_done_hold*}] -to $data
+    lappend new_data $data
   }
+  worst completion_pulse_ctx -from [get_cells -quiet {u_maintenance.ctx_done_hold*}] -to $new_data
 }
 worst completion_pulse_inv -from [get_cells -quiet {u_maintenance.inv_done_hold*}] \
   -to [get_pins -quiet -of_objects [get_cells -quiet {u_csr_slave.inv_done_flag*}] -filter "name == D"]
