@@ -130,7 +130,7 @@ CHECKS_1.0        = check_flow check_floorplan scan_shift check_slvt unknowns un
                     compare_pins
 CHECKS_1.1        = check_flow check_flow_b eco1_checks unknowns_netlist_eco1_a unknowns_netlist_eco1_b eco1_paths
 CHECKS_1.2        = check_flow_eco1_a check_flow_eco1_b eco2_checks eco2_paths
-CHECKS_1.3        = check_flow_eco2_a check_flow_eco2_b eco3_checks eco3_paths
+CHECKS_1.3        = check_flow_eco2_a check_flow_eco2_b eco3_checks eco3_paths clock_slew clock_slew_case
 
 signoff:
 	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR) \

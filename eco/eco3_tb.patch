@@ -2,7 +2,8 @@
 # eco3_tb.patch : interrupt on a completed context write, testbench
 # ==============================================================================
 # Applied after eco1_tb.patch: reference model of IRQ_STATUS[3] and IRQ_ENABLE[3],
-# version 0x03 and the ctx_irq run.
+# version 0x03, the ctx_irq run, and csr_rdata among the outputs that must be
+# known after reset.
 --- a/tb/iommu_ref_pkg.sv
 +++ b/tb/iommu_ref_pkg.sv
 @@ -14,7 +14,7 @@
@@ -88,6 +89,60 @@
        last_core_reset = 0;
        for (int sid = 0; sid < STREAMS; sid++)
          contexts[sid].push_back('{start: 0, done: 0, ctx: '0});
+--- a/tb/iommu_tb.sv
++++ b/tb/iommu_tb.sv
+@@ -428,8 +428,8 @@
+   always @(posedge clk) begin
+     if (known_checks) begin
+       if ($isunknown({req_ready, rsp_valid, mem_arvalid, mem_rready, csr_awready, csr_wready,
+-                      csr_bvalid, csr_arready, csr_rvalid, csr_irq}))
+-        env.fail("a control output is unknown after reset");
++                      csr_bvalid, csr_arready, csr_rvalid, csr_irq, csr_rdata}))
++        env.fail("a control output or csr_rdata is unknown after reset");
+       for (int p = 0; p < PORTS; p++)
+         if (rsp_valid[p] === 1'b1 && $isunknown({rsp_tag[p*8 +: 8], rsp_ppage[p*40 +: 40], rsp_status[p*2 +: 2]}))
+           env.fail($sformatf("response port %0d carries unknown bits", p));
+--- a/tb/iommu_tb_csr_master.sv
++++ b/tb/iommu_tb_csr_master.sv
+@@ -38,6 +38,8 @@
+   bit    aw_done;
+   bit    w_done;
+   bit    ar_done;
++  bit    read_held;
++  logic [33:0] held_read;
+ 
+   initial begin
+     awvalid  = 1'b0;
+@@ -51,6 +53,8 @@
+     rready   = 1'b0;
+     write_op = null;
+     read_op  = null;
++    read_held = 0;
++    held_read = '0;
+   end
+ 
+   // ===========================================================================
+@@ -132,10 +136,20 @@
+       end
+       arvalid <= 1'b0;
+       rready  <= 1'b0;
++      read_held = 0;
+     end else begin
+       if (rvalid === 1'b1 && (read_op == null || !ar_done))
+         env.fail("csr_rvalid without a read address");
+ 
++      // Read data held by rready low
++      if (read_held && rvalid !== 1'b1)
++        env.fail("csr_rvalid fell before the read data was taken");
++      else if (read_held && {rresp, rdata} !== held_read)
++        env.fail($sformatf("csr_rdata changed from 0x%08h to 0x%08h while csr_rvalid was held by csr_rready low",
++                           held_read[31:0], rdata));
++      read_held = rvalid === 1'b1 && !rready;
++      held_read = {rresp, rdata};
++
+       if (read_op != null) begin
+         if (arvalid && arready === 1'b1) begin
+           ar_done = 1;
 --- a/tb/iommu_tb_test_pkg.sv
 +++ b/tb/iommu_tb_test_pkg.sv
 @@ -98,6 +98,12 @@
@@ -615,44 +670,3 @@
          default:      env.fail($sformatf("unknown test %s", name));
        endcase
        close_fault_log(name);
---- a/tb/iommu_tb_csr_master.sv
-+++ b/tb/iommu_tb_csr_master.sv
-@@ -38,6 +38,8 @@
-   bit    aw_done;
-   bit    w_done;
-   bit    ar_done;
-+  bit    read_held;
-+  logic [33:0] held_read;
- 
-   initial begin
-     awvalid  = 1'b0;
-@@ -51,6 +53,8 @@
-     rready   = 1'b0;
-     write_op = null;
-     read_op  = null;
-+    read_held = 0;
-+    held_read = '0;
-   end
- 
-   // ===========================================================================
-@@ -132,10 +136,20 @@
-       end
-       arvalid <= 1'b0;
-       rready  <= 1'b0;
-+      read_held = 0;
-     end else begin
-       if (rvalid === 1'b1 && (read_op == null || !ar_done))
-         env.fail("csr_rvalid without a read address");
- 
-+      // Read data held by rready low
-+      if (read_held && rvalid !== 1'b1)
-+        env.fail("csr_rvalid fell before the read data was taken");
-+      else if (read_held && {rresp, rdata} !== held_read)
-+        env.fail($sformatf("csr_rdata changed from 0x%08h to 0x%08h while csr_rvalid was held by csr_rready low",
-+                           held_read[31:0], rdata));
-+      read_held = rvalid === 1'b1 && !rready;
-+      held_read = {rresp, rdata};
-+
-       if (read_op != null) begin
-         if (arvalid && arready === 1'b1) begin
-           ar_done = 1;
