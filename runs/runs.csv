@@ -28,3 +28,6 @@ r26_models_hold,2026-12-25,3a7adfc,views,,,,,,,,timing models of release 1.0's d
 r27_eco1_signoff,2026-12-25,114a659,signoff,3.8,0.0,6.3,0,0,39326,57.8,ECO 1: SIGNOFF PASS iommu-a-eco1 and iommu-b-eco1 with --record (30 passed) and at the release bars (31 passed); B setup +12.3 ps hold +6.5 ps; 0 cells moved and 128 added in each; views of both with no optimistic arc
 r28_eco2_layout,2026-12-25,2f9d718,finish,2.5,0.0,5.8,0,0,39417,57.94,ECO 2 on revision A's 1.1 database: 83 spare groups (91.23 um2 with 8 delay cells); eight script versions (hold -0.5 -> -2.3 -> +4.8 -> +6.0 -> +5.9 -> +5.8 ps routed); revision B 1515 cells downsized (88.35 um2) to 64.00% placed with setup +6.1 and hold +5.8 ps (OpenROAD)
 r29_eco2_signoff,2026-12-25,2f9d718,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 2: SIGNOFF PASS iommu-a-eco2 and iommu-b-eco2 with --record (30 passed) and at the release bars by make signoff from a clean clone at 40bbed6 (30 passed; lock N/A outside the checkout); all six release DEFs rebuilt byte-identical; B setup +12.2 ps hold +6.3 ps; 0 cells moved and 1004 added in each; 1515 resized in B; CI 17 min
+r30_eco3_layout,2026-12-26,bbda0f3,finish,2.5,0.0,5.8,0,0,39417,57.94,ECO 3 on both 1.2 databases: 55 spare cells of nine groups wired in metal (49 gates 4 BUFx2 2 flops); list proved against the patched synthesis after four runs against the RTL ended without a relation between the registers; longest xp33 net 27.8/28.0 um; 65 nets rerouted and 29 stubs; 0 router violations; B setup +5.9 hold +5.8 ps (OpenROAD)
+r31_clock_slew,2026-12-26,8f62ecc,signoff,,,,,,,,clock slew at the registers traced: spare_068_flop and spare_065_flop stubs (55 and 32 um) on two walker-strip leaves set 53.8/56.2 ps; a 20 um stub more there reads 58 to 62 ps
+r32_eco3_signoff,2026-12-26,1426506,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 3: SIGNOFF PASS iommu-a-eco3 and iommu-b-eco3 with --record (30 passed); 0 cells added removed moved resized; 115 nets rerouted (21 neighbours beyond the script's 94); B setup +12.0 ps hold +6.3 ps; clock slew unchanged

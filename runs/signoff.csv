@@ -56,6 +56,25 @@ iommu-a-eco2,setup_slack_ns,0.003814
 iommu-a-eco2,synth_cells,80847
 iommu-a-eco2,timed_endpoints,81833
 iommu-a-eco2,wire_length_um,1.21155e+06
+iommu-a-eco3,bench_cycles,14127
+iommu-a-eco3,bench_hit_latency_cycles,6
+iommu-a-eco3,bench_hit_translations_per_kcycle,2000
+iommu-a-eco3,bench_random_hit_translations_per_kcycle,1747
+iommu-a-eco3,bench_rehash_turnaround_cycles,4
+iommu-a-eco3,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-eco3,cell_area_um2,15041.1
+iommu-a-eco3,core_area_um2,72658.6
+iommu-a-eco3,die_area_um2,73920
+iommu-a-eco3,excepted_endpoints,1408
+iommu-a-eco3,exceptions,7
+iommu-a-eco3,hold_slack_ns,0.00677
+iommu-a-eco3,max_delays_ns,0.851
+iommu-a-eco3,period_ns,0.851
+iommu-a-eco3,power_mw,251.366
+iommu-a-eco3,setup_slack_ns,0.003814
+iommu-a-eco3,synth_cells,80669
+iommu-a-eco3,timed_endpoints,81837
+iommu-a-eco3,wire_length_um,1.2133e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
@@ -113,3 +132,22 @@ iommu-b-eco2,setup_slack_ns,0.012227
 iommu-b-eco2,synth_cells,80847
 iommu-b-eco2,timed_endpoints,81833
 iommu-b-eco2,wire_length_um,1.20824e+06
+iommu-b-eco3,bench_cycles,14127
+iommu-b-eco3,bench_hit_latency_cycles,6
+iommu-b-eco3,bench_hit_translations_per_kcycle,2000
+iommu-b-eco3,bench_random_hit_translations_per_kcycle,1747
+iommu-b-eco3,bench_rehash_turnaround_cycles,4
+iommu-b-eco3,bench_walks_per_walker_per_round_trip_milli,836
+iommu-b-eco3,cell_area_um2,14952.8
+iommu-b-eco3,core_area_um2,66218.4
+iommu-b-eco3,die_area_um2,67452
+iommu-b-eco3,excepted_endpoints,1408
+iommu-b-eco3,exceptions,7
+iommu-b-eco3,hold_slack_ns,0.006278
+iommu-b-eco3,max_delays_ns,0.851
+iommu-b-eco3,period_ns,0.851
+iommu-b-eco3,power_mw,251.375
+iommu-b-eco3,setup_slack_ns,0.012024
+iommu-b-eco3,synth_cells,80669
+iommu-b-eco3,timed_endpoints,81837
+iommu-b-eco3,wire_length_um,1.20999e+06
