@@ -113,6 +113,7 @@ corner, revision A)::
    1702.0 1702.0   clock ctl_clk (rise edge)
           1903.2   data required time
            509.1   slack (MET)
+
 ``csr_rdata[3]`` loses 140 ps of setup for its new term, which runs from
 the north band through a repeater, and keeps 59.7 ps.
 
