@@ -322,4 +322,11 @@ S4     Five groups, nearest the control registers in the north band, the notch c
        and the farthest control register is 53.6 um from one (r28). Listed as a weakness.
 S5     Each way channel holds three or four groups, the largest gap along a channel is 28.9 um, and the
        channels' largest reach is 20.9 um (r28).
+T1     The list wires 55 spares of nine groups, every term behind ``write_go`` or ``ar_held`` and the reset;
+       its splice is proved against the patched synthesis on both revisions, the swapped-read case is
+       refused, and ``ctx_irq`` with the standing-clear fault covers the two cases (r30, r32).
+T2     The dry run finds all 32 taps on both 1.2 databases and stops on a renamed register; the reset is
+       the copy found by its structure, and the proofs with ``test_mode`` free pass (r30).
+T3     The longest net of an xp33 spare is 28.0 um routed; four spare ``BUFx2`` carry 122 to 160 um; no
+       hold fix was needed; sign-off's electrical check passes at every corner (r30, r32).
 =====  =================================================================================================

@@ -986,7 +986,9 @@ One leaf takes one stub at most: an early version hung five spare flops on one l
 sinks then came 9 ps later and whose scan links lost 12 ps of hold (run r28). The groups nearest the control
 registers take a flop on the gated control clock. Control registers stand in the north band and in the east leg,
 and control flops can stand only where a control register's link comes from another, which is the end of one
-chain, so the five groups that serve the most control registers get them.
+chain, so the five groups that serve the most control registers get them. The distance from a control register to
+the nearest control flop follows from where chain ends fall, not from a placement rule, so the spare check reports
+it without a bound: 53.6 um in release 1.2 (r28), and 80.1 um to a free control flop after ECO 3 used two (r30).
 
 Every spare flop enters a chain in front of a flop of its own domain, whose link also comes from its domain, never
 behind a scan input. Each chain has room up to its share of the new total, the flops take the cheapest rooms first,
