@@ -1170,7 +1170,7 @@ the netlist written from it is proved equivalent to the synthesis of the patched
 ``scan_en`` held low, before any layout work. The proof pairs registers by name, and a spare flop keeps its own name
 in the layout, so the netlist copy for the proof names each of the two flops after the register that synthesis made
 for it (``eco/eco3_names.tcl``); a wrong pairing would fail the proof. Against the patched RTL directly, the search
-found no relation between the registers within its 480 s (run r30), so the chain is the spliced netlist against the
+paired no registers within its 480 s (run r30), so the chain is the spliced netlist against the
 patched synthesis and that synthesis against the patched RTL. The list with the two read offsets swapped is
 rejected (``make eco3_list_case``, ``tests/cases/eco3_swapped_read.sed``).
 
@@ -1259,9 +1259,9 @@ ECO 3 reset tap                  The copy of the complemented control reset     
                                  ``test_mode`` and ``ctl_rst_n`` (the three     register and the two ports, the proof
                                  nets themselves in the architecture plan,      confirms it, and it saves the long wires
                                  section 13)                                    to the ports at the north edge.
-ECO 3 proof                      The spliced and routed netlists against the    The search against the RTL found no
-                                 patched synthesis, and the synthesis against   relation between the registers within its
-                                 the patched RTL                                budget.
+ECO 3 proof                      The spliced and routed netlists against the    The search against the RTL paired no
+                                 patched synthesis, and the synthesis against   registers within its budget.
+                                 the patched RTL
 Bench of release 1.3             ``ctx_irq`` replaces ``+test=random +seed=9``  Sign-off's design check takes twelve runs.
 ===============================  =============================================  ===============================================
 

@@ -53,7 +53,7 @@ $(ECO3_DIR)/1_synth.v: $(ECO3_DIR)/.synth.inputs
 # resolves every tap; the splice writes the netlist, which is proved against
 # the synthesis of the patched RTL before any layout work, and that synthesis
 # is proved against the RTL. Against the RTL directly, the 1.2 netlist's
-# lineage and the patch left the search without a relation between the
+# lineage and the patch left the search unable to pair the
 # registers (no answer in 480 s, run r30).
 ECO3_LIST       = eco/eco3.tcl eco/eco3_cells.tsv eco/eco3_taps.tsv
 ECO3_A_DIR     ?= build/iommu_eco3

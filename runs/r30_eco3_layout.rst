@@ -42,8 +42,8 @@ budget of 480 s, 4 to 6 threads.
 =====  ==================================================  ==============================================
 Run    Reference and candidate                             Verdict
 =====  ==================================================  ==============================================
-1      Patched RTL, hints from the patched synthesis;      No proof: "no relation between the registers
-       spliced netlist with fill                           was found" (245 s)
+1      Patched RTL, hints from the patched synthesis;      No proof, no registers paired (245 s)
+       spliced netlist with fill
 2      As 1, hints from the synthesis of release 1.1's     The same (319 s)
        RTL, which the 1.2 netlist descends from
 3      As 2, fill and decap cells left out                 The same (326 s)
@@ -54,7 +54,7 @@ Run    Reference and candidate                             Verdict
        (a control)                                         ends without a trace as well
 7      Patched synthesis against the spliced netlist,      EQUIVALENT, 2 min
        scan outputs left out, flops named as in 4
-8      As 7, the flops under their spare names             No relation between the registers (about 4 min)
+8      As 7, the flops under their spare names             No proof, no registers paired (about 4 min)
 =====  ==================================================  ==============================================
 
 The search pairs registers by name, and the spare flops' names match no
@@ -64,15 +64,11 @@ The proof is therefore a chain: the spliced netlist against the patched
 synthesis (``GOLDEN_NETLIST`` in the equivalence script), and the patched
 synthesis against the patched RTL. With the fill left out of every written
 netlist, ``make eco3_list_a``, ``eco3_list_b`` and ``equivalence_eco3_synth``
-passed::
-
-   eco3_list_a             eqcheck exit 0 after 22 s   Verdict: EQUIVALENT (exit 0)
-   eco3_list_b             eqcheck exit 0 after 20 s   Verdict: EQUIVALENT (exit 0)
-   equivalence_eco3_synth  eqcheck exit 0 after 19 s   Verdict: EQUIVALENT (exit 0)
+passed, with proofs in 22 s, 20 s and 19 s.
 
 The case with the two read offsets swapped (``make eco3_list_case``) did not
-end as a difference, as the first version of the case expected, but as no
-relation between the registers, as in run 6. The case now passes on either
+end as a difference, as the first version of the case expected, but without
+a proof and with no registers paired, as in run 6. The case now passes on either
 verdict and fails on a proof, a time-out or a crash. A wrong list is thus
 refused without a trace, and the testbench's ``ctx_irq`` run is what shows a
 failing case.

@@ -59,7 +59,7 @@ outline and the clock tree are kept; holding the neighbours needs a routing run 
 Known weaknesses, detailed in the release note:
 
 - Revision A's setup margin is small (+3.8 ps, the request handshake).
-- A wrong cell list is refused by the proof as "no relation between the registers", not with a counterexample; the
+- A wrong cell list is refused by the proof without a counterexample (the search pairs no registers); the
   bench's `ctx_irq` run and its 13 planted faults give the failing cases. The list's proof names the two spare flops
   after the patched registers in its netlist copy.
 - ECO 3 used two of the five control-clock spare flops; the farthest control register is now 80.1 um from a free
