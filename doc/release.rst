@@ -4,6 +4,126 @@ Karonga-IOMMU release notes
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Release 1.3 of Karonga-IOMMU delivers both revisions of release 1.2 with ECO 3, which gives a completed context write
+its own interrupt, ``IRQ_STATUS[3]`` with its enable ``IRQ_ENABLE[3]``, and raises ``ID[15:8]`` to 0x03 (interface
+specification, section on registers). The change is made in metal only, from 55 spare cells that release 1.2 placed:
+no cell is added, removed, moved or resized. Its layouts are made by the scripts at commit bbda0f3, and the commits
+after it change only checks, make targets, documents and run records. The release's sign-off runs and their commits
+are in run r32.
+
+What changed
+------------
+
+ECO 3 is a script on each revision's routed 1.2 database (design plan, section on ECO 3). Its cell list decodes the
+writes and reads of 0x060 and 0x064 from named registers, qualifies every term by the live transfer and the control
+reset, and holds the two new bits in two control-clock spare flops; four spare ``BUFx2`` cells carry the decode from
+the north band to the east leg. Besides the change, the release contains the following:
+
+* ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``, applied after ECO 1's patches; the bench's new ``ctx_irq`` run
+  and 13 planted faults;
+* the dry run of the taps with its renamed-register case, the proof of the spliced list against the patched
+  synthesis with its swapped-read case, and the proof of that synthesis against the patched RTL;
+* the sign-off configurations ``iommu-a-eco3`` and ``iommu-b-eco3``, which keep base layers, ports, pins, outline and
+  clock tree against release 1.2 with goals of zero cells added, removed, moved and resized;
+* the spare check's reading of a change's cell list, and its control reach reported without a bound;
+* the paths before and after (``make eco3_paths``), the clock slew trace (``make clock_slew``, run r31);
+* ``make signoff``, which now rebuilds releases 1.0 to 1.3 and signs off 1.3, and ``make test`` with ECO 3 on
+  revision A.
+
+Verdicts
+--------
+
+Each revision was signed off whole with ``--record`` in the working checkout (run r32), and then at the release bars
+by ``make signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone, which rebuilt the final DEFs of releases
+1.0 to 1.3 and checked them against ``runs/release_defs.sha256`` (run r33). The record runs' results are given in
+the following table.
+
+==========  ==============================  ================================================  ===========
+Revision    Configuration                   Last line of ``signoff run --record``             Time
+==========  ==============================  ================================================  ===========
+A, ECO 3    ``signoff/iommu_eco3.toml``     SIGNOFF PASS iommu-a-eco3: 30 passed; not         about 67 min
+                                            applicable: antenna, rebuilt, levels, record
+B, ECO 3    ``signoff/iommu_b_eco3.toml``   SIGNOFF PASS iommu-b-eco3: 30 passed; not         about 65 min
+                                            applicable: antenna, rebuilt, levels, record
+==========  ==============================  ================================================  ===========
+
+The release runs of ``make signoff`` in the clean clone (r33) ended as given in the following table. ``lock`` is
+not applicable there, since the clone stands outside the working checkout, where the record runs passed it, and
+``record`` compared each figure with the record runs' and passed (21 of 21).
+
+==========  ==============================  ================================================  ===========
+Revision    Configuration                   Last line of ``signoff run --release``            Time
+==========  ==============================  ================================================  ===========
+A, ECO 3    ``signoff/iommu_eco3.toml``     SIGNOFF PASS iommu-a-eco3: 30 passed; not         about 71 min
+                                            applicable: lock, antenna, rebuilt, levels
+B, ECO 3    ``signoff/iommu_b_eco3.toml``   SIGNOFF PASS iommu-b-eco3: 30 passed; not         about 68 min
+                                            applicable: lock, antenna, rebuilt, levels
+==========  ==============================  ================================================  ===========
+
+The main figures against release 1.2 are given in the following table (r29, r32).
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  A, 1.2          A, 1.3          B, 1.2          B, 1.3
+======================================  ==============  ==============  ==============  ==============
+Setup slack, slow corner                +3.8 ps         +3.8 ps         +12.2 ps        +12.0 ps
+Hold slack, fast corner                 +6.8 ps         +6.8 ps         +6.3 ps         +6.3 ps
+Clock slew at registers, typical        53.8 ps         53.8 ps         56.2 ps         56.2 ps
+Static drop                             2.65%           2.65%           2.14%           2.14%
+Power on the workload run               251.4 mW        251.4 mW        251.4 mW        251.4 mW
+Cells added, removed, moved, resized                    0, 0, 0, 0                      0, 0, 0, 0
+Nets routed again                                       115                             115
+======================================  ==============  ==============  ==============  ==============
+
+The project's own checks passed on both revisions (r30, r32): the taps and their case, the proof of the cell list
+and its case, the proof of the patched synthesis, the routed design, floorplan and scan with release 1.2's area
+file, the spare check with the list and its case, scan shift of all 16 chains, SLVT share, the four-state reset run
+on each netlist, early drop, the equivalence proof of each routed netlist, the pin comparison of revision B against
+revision A, the paths before and after, and the clock slew trace with its case. The bench of release 1.3 passed its
+twelve runs with coverage of 99.57% of lines and 99.37% of branches and 29 of 30 mutants caught, and each of its 13
+planted faults failed it.
+
+Open items
+----------
+
+``signoff/pending`` is empty. The following stand open or are weaknesses of release 1.3.
+
+* The router rerouted 21 nets beside the 94 whose pins changed, in each revision, where the design plan asks every
+  other net to keep its wires (r32). They are signal nets, two of them scan-enable leaves; no clock net moved.
+  Holding them needs a routing run in which they are special nets, which was not tried.
+* A wrong cell list ends in the proof without a proof and with no registers paired, rather than as a difference
+  with a trace, and the proof's netlist copy names the two spare flops after the patched registers (design plan, section
+  on ECO 3). The bench's ``ctx_irq`` run and its planted faults give the failing cases.
+* ECO 3 used two of the five control-clock spare flops; the farthest control register is now 80.1 um from a free one,
+  and the spares of the north band and the notch channel now reach 47 and 49 um.
+* The bench of release 1.3 runs ``ctx_irq`` in place of the second random seed, since sign-off's design check takes
+  twelve runs; no mutant of the three draws tried landed on the new lines of ``csr_slave``, and the planted faults
+  stand in for them.
+* Three bench cases of ``ctx_irq`` rely on a context write waiting behind an invalidation's sweep, this design's
+  order where the interface specification leaves the order free; the bench checks that it holds.
+* Release 1.2's weaknesses stand, with the clock slew at the registers traced in r31: two walker-strip spare flops
+  set 53.8 and 56.2 ps, and a sink added to either of their leaves would break 60 ps.
+
+Rebuilding releases 1.0 to 1.3
+------------------------------
+
+At the commit of release 1.3, each release is built by the make targets of the following table.
+
+=======  ===========================  ==============================================
+Release  Targets                      Build folders
+=======  ===========================  ==============================================
+1.0      ``make gds revision_b``      ``build/iommu/``, ``build/iommu_b/``
+1.1      ``make eco1_a eco1_b``       ``build/iommu_eco1/``, ``build/iommu_b_eco1/``
+1.2      ``make eco2_a eco2_b``       ``build/iommu_eco2/``, ``build/iommu_b_eco2/``
+1.3      ``make eco3_a eco3_b``       ``build/iommu_eco3/``, ``build/iommu_b_eco3/``
+=======  ===========================  ==============================================
+
+``make signoff`` signs off release 1.3, and ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"`` also the earlier
+ones. ``make release_defs`` compares every rebuilt final DEF with ``runs/release_defs.sha256``.
+
+
 Release 1.2
 ===========
 

@@ -38,18 +38,20 @@ views, assumed macro powers). Earlier releases' figures are in the release note.
 
 ## Status
 
-Release 1.3 is signed off with `--record`: `SIGNOFF PASS iommu-a-eco3: 30 passed` and `SIGNOFF PASS iommu-b-eco3: 30
-passed` (r32), on the layouts of commit bbda0f3's scripts. Figures are from those runs. Releases 1.0, 1.1 and 1.2
-remain signed off (r24, r27, r29).
+Release 1.3 is signed off. `signoff run --record` ended `SIGNOFF PASS iommu-a-eco3: 30 passed` and `SIGNOFF PASS
+iommu-b-eco3: 30 passed` (r32), and `make signoff SIGNOFF_FLAGS=--release`, run once as one command in a clean clone
+at commit a9a5e22, rebuilt releases 1.0 to 1.3 byte for byte and ended both release runs with `SIGNOFF PASS` and 30
+passed (r33; lock not applicable outside the working checkout, where the record runs passed it). Figures are from
+the layouts of commit bbda0f3's scripts (r30, r32). Releases 1.0, 1.1 and 1.2 remain signed off (r24, r27, r29).
 
 | Item | State |
 |---|---|
 | RTL (frozen at 6b44267; ECO 1 and ECO 3 as patches), bench, protocol models, mutants, coverage, constraints | closed |
 | ECO 3 cell list: taps, proof against the patched synthesis, and that synthesis against the patched RTL | closed (r30) |
 | Release 1.3 layouts and own checks (routed design, floorplan, spares, scan shift, SLVT, four-state reset run, early drop, equivalence, pins, paths, clock slew) | closed (r30, r32) |
-| Release 1.3 sign-off, `--record` and `--release` | `--record` closed (r32); `--release` by `make signoff` in progress |
-| `make signoff` as one command from a clean clone | running from a clean clone of 8d47af2 |
-| CI (`make test`) | passed in a clean clone in 17 minutes at release 1.2 (r29); not yet run with ECO 3 |
+| Release 1.3 sign-off, `--record` and `--release` | closed (r32, r33) |
+| `make signoff` as one command from a clean clone | running at a9a5e22: rebuild of 1.0 to 1.3 and both release runs passed, own checks and views under way (r33) |
+| CI (`make test`) | passes in a clean clone at a9a5e22 in 21 minutes, beside `make signoff` (r33) |
 | Open items in `signoff/pending` | none |
 
 Open: in each revision the router rerouted 21 neighbour nets besides the 94 whose pins changed, where the design
