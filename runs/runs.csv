@@ -31,3 +31,4 @@ r29_eco2_signoff,2026-12-25,2f9d718,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 2: S
 r30_eco3_layout,2026-12-26,bbda0f3,finish,2.5,0.0,5.8,0,0,39417,57.94,ECO 3 on both 1.2 databases: 55 spare cells of nine groups wired in metal (49 gates 4 BUFx2 2 flops); list proved against the patched synthesis after four runs against the RTL ended without a relation between the registers; longest xp33 net 27.8/28.0 um; 65 nets rerouted and 29 stubs; 0 router violations; B setup +5.9 hold +5.8 ps (OpenROAD)
 r31_clock_slew,2026-12-26,8f62ecc,signoff,,,,,,,,clock slew at the registers traced: spare_068_flop and spare_065_flop stubs (55 and 32 um) on two walker-strip leaves set 53.8/56.2 ps; a 20 um stub more there reads 58 to 62 ps
 r32_eco3_signoff,2026-12-26,1426506,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 3: SIGNOFF PASS iommu-a-eco3 and iommu-b-eco3 with --record (30 passed); 0 cells added removed moved resized; 115 nets rerouted (21 neighbours beyond the script's 94); B setup +12.0 ps hold +6.3 ps; clock slew unchanged
+r33_release,2026-12-26,a9a5e22,signoff,3.8,0.0,6.8,0,0,39417,57.94,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone: releases 1.0 to 1.3 rebuilt with all eight DEFs byte-identical; SIGNOFF PASS iommu-a-eco3 and iommu-b-eco3 at the release bars (30 passed; lock N/A outside the checkout; record 21/21); CI passed in a clean clone in 1255 s
