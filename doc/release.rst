@@ -38,7 +38,8 @@ Verdicts
 
 Each revision was signed off whole with ``--record`` in the working checkout (run r32), and then at the release bars
 by ``make signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone, which rebuilt the final DEFs of releases
-1.0 to 1.3 and checked them against ``runs/release_defs.sha256`` (run r33). The record runs' results are given in
+1.0 to 1.3 and checked them against ``runs/release_defs.sha256``, then ran the own checks and the views, and ended
+with exit 0 after 2 h 40 min (run r33). The record runs' results are given in
 the following table.
 
 ==========  ==============================  ================================================  ===========

@@ -51,7 +51,20 @@ of 47 GB left.
 Own checks and views
 ====================
 
-The command then runs the routed checks of release 1.2, release 1.3's own checks and cases, its paths, the clock slew trace and the views; their outcome is given below when the command has ended.
+The command then ran release 1.2's routed checks, release 1.3's own
+checks and rejected cases (``eco3_checks``), its paths before and after,
+the clock slew trace with its case, and the views of both revisions with their port
+table and reading cases. Every check passed with the figures of r30 and r32: the
+dry runs and their case, the proofs of both spliced lists, the swapped-read
+case refused, the patched synthesis proved against the RTL, routed design,
+floorplan and scan with the area file, spare check with the list and its
+case, scan shift of 16 chains, SLVT 15.03%, the four-state reset run with
+``csr_rdata`` known, early drop, both routed netlists proved, the pin
+comparison, the path table (handshake unchanged, every new path positive)
+and the clock slew (53.017 ps and 54.688 ps on the flow's extraction, as on
+release 1.2). The views of both revisions were written, no model arc was
+optimistic against the routed block (the port table fails on one), the
+reading in OpenROAD passed, and both cases were rejected. The command ended with exit 0 after 2 h 40 min (9,622 s).
 
 CI
 ==

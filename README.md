@@ -50,7 +50,7 @@ the layouts of commit bbda0f3's scripts (r30, r32). Releases 1.0, 1.1 and 1.2 re
 | ECO 3 cell list: taps, proof against the patched synthesis, and that synthesis against the patched RTL | closed (r30) |
 | Release 1.3 layouts and own checks (routed design, floorplan, spares, scan shift, SLVT, four-state reset run, early drop, equivalence, pins, paths, clock slew) | closed (r30, r32) |
 | Release 1.3 sign-off, `--record` and `--release` | closed (r32, r33) |
-| `make signoff` as one command from a clean clone | running at a9a5e22: rebuild of 1.0 to 1.3 and both release runs passed, own checks and views under way (r33) |
+| `make signoff` as one command from a clean clone | closed: ran end to end at a9a5e22 in 2 h 40 min (9,622 s), exit 0 (r33) |
 | CI (`make test`) | passes in a clean clone at a9a5e22 in 21 minutes, beside `make signoff` (r33) |
 | Open items in `signoff/pending` | none |
 
