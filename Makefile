@@ -15,6 +15,7 @@ include eco/eco.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include fast/fast.mk
 include formal/formal.mk
 include flow/views.mk
 

@@ -16,8 +16,10 @@ RTL_DIR        ?= rtl
 RTL_FILES      ?= $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 WALKERS        ?= 4
 PYTHON         ?= $(or $(PYTHON_EXE),python3)
+FLOW_GRADE     ?=
+GRADE_SETTINGS  = $(if $(FLOW_GRADE),$(FLOW_DIR)/settings_$(FLOW_GRADE).tcl)
 
-export PLATFORM_DIR FUNC_SDC WALKERS
+export PLATFORM_DIR FUNC_SDC WALKERS FLOW_GRADE
 export RESULTS_DIR = $(abspath $(BUILD_DIR))
 export REPORTS_DIR := $(abspath $(REPORTS_DIR))
 
@@ -33,7 +35,7 @@ $(BUILD_DIR)/.$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(FUNC_SDC)
+LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(BUDGET_SDC),$(SYNTH_VERSION) $(WALKERS)))
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl \

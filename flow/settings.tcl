@@ -268,3 +268,12 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
 set route_iterations 64
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# A grade other than the release's sets its own values after these.
+set flow_grade [flow_env FLOW_GRADE release]
+if {$flow_grade ne "release"} {
+  source [file join [file dirname [info script]] settings_$flow_grade.tcl]
+}

@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu.toml : sign-off configuration of revision A
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_bumps.toml"]
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_bumps.toml"]
 name = "iommu-a"
 design = "design.json"
 

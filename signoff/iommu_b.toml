@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_b.toml : sign-off configuration of revision B
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_b_bumps.toml"]
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_b_bumps.toml"]
 name = "iommu-b"
 design = "design.json"
 

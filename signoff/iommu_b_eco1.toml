@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_b_eco1.toml : sign-off configuration of revision B with ECO 1
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
            "signoff/iommu_b_bumps.toml"]
 name = "iommu-b-eco1"
 

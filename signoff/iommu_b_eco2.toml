@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_b_eco2.toml : sign-off configuration of revision B with spare cells
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
            "signoff/iommu_b_bumps.toml"]
 name = "iommu-b-eco2"
 

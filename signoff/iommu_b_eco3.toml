@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_b_eco3.toml : sign-off configuration of revision B, release 1.3
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco3_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco3_common.toml",
            "signoff/iommu_b_bumps.toml"]
 name = "iommu-b-eco3"
 

@@ -1,18 +1,7 @@
 # ============================================================================
-# iommu_common.toml : modes, models, scan, structure and crossings of iommu
+# iommu_common.toml : models, scan, structure and crossings of iommu
 # ============================================================================
-# Shared by both revisions, whose configurations include it.
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc = ["constraints/iommu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/iommu_shift.sdc"]
+# Shared by both revisions and the 1.25 GHz grade, whose configurations include it.
 
 # ----------------------------------------------------------------------------
 # Macros and their behavioural models

@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_eco1.toml : sign-off configuration of revision A with ECO 1
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
            "signoff/iommu_bumps.toml"]
 name = "iommu-a-eco1"
 

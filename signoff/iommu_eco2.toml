@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_eco2.toml : sign-off configuration of revision A with spare cells
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco1_common.toml",
            "signoff/iommu_bumps.toml"]
 name = "iommu-a-eco2"
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # iommu_eco3.toml : sign-off configuration of revision A, release 1.3
 # ============================================================================
-include = ["signoff/iommu.limits.toml", "signoff/iommu_common.toml", "signoff/iommu_eco3_common.toml",
+include = ["signoff/iommu.limits.toml", "signoff/iommu_modes.toml", "signoff/iommu_common.toml", "signoff/iommu_eco3_common.toml",
            "signoff/iommu_bumps.toml"]
 name = "iommu-a-eco3"
 
