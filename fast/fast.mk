@@ -41,3 +41,31 @@ FAST_STAGES = synth floorplan place cts route gds picture
 .PHONY: $(addprefix fast_,$(FAST_STAGES))
 $(addprefix fast_,$(FAST_STAGES)): fast_%: fast_sources
 	$(FAST_MAKE) $*
+
+# ------------------------------------------------------------------------------
+# Failing endpoints by class and the handshake path
+# ------------------------------------------------------------------------------
+# At placement, behind the tree and at global routing, in the layout tool's
+# timing, which reads port paths about 35 ps more pessimistically than
+# sign-off (r07, r12).
+FAST_ENV      = FUNC_SDC=$(abspath $(FAST_FUNC_SDC)) FLOW_GRADE=fast RESULTS_DIR=$(abspath $(FAST_DIR)/classes) \
+                REPORTS_DIR=$(abspath $(FAST_DIR)/classes)
+CLASS_STAGES  = 3_place:placement 4_cts:cts 5_1_global_route:global_route
+
+.PHONY: fast_classes
+fast_classes:
+	@mkdir -p $(FAST_DIR)/classes
+	@for entry in $(CLASS_STAGES); do \
+	  database=$${entry%%:*}; stage=$${entry#*:}; \
+	  test -f $(FAST_DIR)/$$database.odb || { echo "fast_classes: $(FAST_DIR)/$$database.odb is missing"; exit 1; }; \
+	  $(FAST_ENV) CHECK_DB=$(abspath $(FAST_DIR))/$$database.odb CLASSES_STAGE=$$stage \
+	    CLASSES_OUT=$(abspath $(FAST_DIR))/classes/$$stage.tsv \
+	    $(LAYOUT_RUN) scripts/path_classes.tcl > $(FAST_DIR)/classes/$$stage.log 2>&1 \
+	    || { tail -5 $(FAST_DIR)/classes/$$stage.log; exit 1; }; \
+	  $(FAST_ENV) CHECK_DB=$(abspath $(FAST_DIR))/$$database.odb CLASSES_STAGE=$$stage \
+	    HANDSHAKE_OUT=$(abspath $(FAST_DIR))/classes/$$stage.handshake.tsv \
+	    $(LAYOUT_RUN) scripts/handshake_path.tcl > $(FAST_DIR)/classes/$$stage.handshake.log 2>&1 \
+	    || { tail -5 $(FAST_DIR)/classes/$$stage.handshake.log; exit 1; }; \
+	  grep -h '^path_classes.tcl: [0-9]* failing\|^handshake_path.tcl' $(FAST_DIR)/classes/$$stage.log \
+	    $(FAST_DIR)/classes/$$stage.handshake.log; \
+	done

@@ -118,7 +118,10 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells, barred elsewhere, pad hold with fewer cells than buffers.
 unset_dont_use $hold_cells
 tighten_input_hold
+set held [handshake_outputs]
+if {[llength $held]} { set_dont_touch $held }
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $held]} { unset_dont_touch $held }
 set_dont_use $hold_cells
 grow_walker_strip
 detailed_placement

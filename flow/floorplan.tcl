@@ -143,20 +143,46 @@ proc make_region {name type box} {
   return [odb::dbGroup_create $region $name]
 }
 
-set strip_group [make_region revision_b_strip EXCLUSIVE \
-  [list $core_margin $core_margin [expr {$die_width - $core_margin}] $strip_top]]
-set request_buffers 0
-foreach port [$block getBTerms] {
-  if {[lsearch -glob $request_ports [regsub {\[.*} [$port getName] ""]] < 0} continue
-  foreach terminal [[$port getNet] getITerms] {
-    set inst [$terminal getInst]
-    if {[string match "input*" [$inst getName]] || [string match "output*" [$inst getName]]} {
-      $strip_group addInst $inst
-      incr request_buffers
+if {$strip_region} {
+  set strip_group [make_region revision_b_strip EXCLUSIVE \
+    [list $core_margin $core_margin [expr {$die_width - $core_margin}] $strip_top]]
+  set request_buffers 0
+  foreach port [$block getBTerms] {
+    if {[lsearch -glob $request_ports [regsub {\[.*} [$port getName] ""]] < 0} continue
+    foreach terminal [[$port getNet] getITerms] {
+      set inst [$terminal getInst]
+      if {[string match "input*" [$inst getName]] || [string match "output*" [$inst getName]]} {
+        $strip_group addInst $inst
+        incr request_buffers
+      }
     }
   }
+  puts "floorplan.tcl: $request_buffers request port buffers in the revision B strip"
 }
-puts "floorplan.tcl: $request_buffers request port buffers in the revision B strip"
+
+# The request handshake's gates, from req_valid and the bank select bits to
+# req_ready, stand beside their pins when the grade gives them a box. Left to
+# the placer, they followed the bank arbiter 60 um east (first run of the
+# 1.25 GHz grade).
+if {[llength $handshake_box]} {
+  set handshake_group [make_region request_handshake INCLUSIVE $handshake_box]
+  set reached [dict create]
+  foreach cell [get_fanout -from [get_ports {req_valid[*] req_page[0] req_page[36] req_page[72] req_page[108]}] \
+                  -only_cells -flat] {
+    dict set reached [get_full_name $cell] 1
+  }
+  set handshake_cells 0
+  foreach cell [get_fanin -to [get_ports {req_ready[*]}] -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {$name eq "" || ![dict exists $reached $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "floorplan.tcl: handshake cell $name is not in the database" }
+    if {[[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} continue
+    $handshake_group addInst $inst
+    incr handshake_cells
+  }
+  puts "floorplan.tcl: $handshake_cells handshake cells beside the request pins"
+}
 
 # The walkers, the miss handler and the read port stay on the west
 set walker_group [make_region walker_strip INCLUSIVE \

@@ -41,10 +41,10 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(BUDGET_SDC)
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl \
   $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/scan_swap.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,place,$(BUILD_DIR)/2_3_scan.odb $(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl \
-  $(FLOW_DIR)/scan_stitch.tcl,$(LAYOUT_VERSION)))
+  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_sites.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl \
-  $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/antenna.tcl,$(LAYOUT_VERSION)))
+  $(FLOW_DIR)/spare_keepouts.tcl $(FLOW_DIR)/spare_sites.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/antenna.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,finish,$(BUILD_DIR)/5_3_antenna.odb $(LAYOUT_COMMON) $(FLOW_DIR)/fill.tcl \
   $(FLOW_DIR)/final.tcl $(FLOW_DIR)/merge_gds.py,$(LAYOUT_VERSION)))
 $(eval $(call stamp,picture,$(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def $(FLOW_DIR)/picture.tcl,))

@@ -24,8 +24,12 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells, barred elsewhere, pad hold with fewer cells than buffers.
 unset_dont_use $hold_cells
 tighten_input_hold
+set held [handshake_outputs]
+if {[llength $held]} { set_dont_touch $held }
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $held]} { unset_dont_touch $held }
 set_dont_use $hold_cells
+if {$spare_groups} { source [file join [file dirname [info script]] spare_keepouts.tcl] }
 grow_walker_strip
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 repair_design
 grow_walker_strip
 detailed_placement
+if {$spare_groups} { source [file join [file dirname [info script]] spares.tcl] }
 check_placement
 
 report_design_area

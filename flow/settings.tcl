@@ -103,6 +103,18 @@ proc tighten_input_hold {} {
   set_input_delay {*}[at_mean_arrival clk] -min -10 $inputs
 }
 
+# The cells that drive req_ready. Where the grade places the handshake in
+# its own box, hold repair leaves them alone: at global routing it once made
+# a delay cell of one, which put 115 ps on the handshake (1.25 GHz grade).
+proc handshake_outputs {} {
+  if {![llength $::handshake_box]} { return {} }
+  set cells {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports {req_ready[*]}]] -filter "direction == output"] {
+    lappend cells [get_cells -of_objects $pin]
+  }
+  return $cells
+}
+
 # A cell that is fed from far east of the strip stays where the placer put
 # it. Pulled into the strip, a buffer that repair put beside the miss handler
 # left a 140 um wire on a flop output, 0.7 ns of slew (r15).
@@ -189,6 +201,8 @@ set south_band_top 44.0
 set walker_right   46.0
 set walker_reach   30.0
 set north_band_y   228.0
+set strip_region   1
+set handshake_box  {}
 
 # Macros
 set bank_x         {48.0 133.0}
@@ -243,6 +257,16 @@ set scan_chain_count 16
 set scan_cell_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_fanout 24
 set scan_buffer      BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Releases 1.0 to 1.3 take their spares by ECO on the routed layout.
+set spare_groups        0
+set spare_groups_min    83
+set spare_keepout       10.0
+set spare_channel_pitch 30.0
+set spare_grid_pitch    20.0
 
 # ------------------------------------------------------------------------------
 # Placement
