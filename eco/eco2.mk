@@ -197,9 +197,9 @@ SPARES_CASE    ?= $(ECO2_DIR)/spares_case
 # is reported without a limit.
 SPARE_CONTROL_REACH ?=
 
-# $(call check_spares,FOLDER,MINIMUM)
+# $(call check_spares,FOLDER,MINIMUM[,DATABASE]), FOLDER/6_final.odb unless given
 define check_spares
-	CHECK_DB=$(abspath $(1)/6_final.odb) SPARE_GROUPS_MIN=$(2) SPARE_CONTROL_REACH=$(SPARE_CONTROL_REACH) CHECK_PENDING=$(abspath $(PENDING)) RESULTS_DIR=$(abspath $(1)) \
+	CHECK_DB=$(abspath $(or $(3),$(1)/6_final.odb)) SPARE_GROUPS_MIN=$(2) SPARE_CONTROL_REACH=$(SPARE_CONTROL_REACH) CHECK_PENDING=$(abspath $(PENDING)) RESULTS_DIR=$(abspath $(1)) \
 	REPORTS_DIR=$(abspath $(1))/reports $(call run_layout,scripts/check_spares.tcl,$(1)/logs/check_spares.log)
 	@grep -E '^(PASS|PEND|FAIL)|passed' $(1)/logs/check_spares.log
 endef

@@ -104,6 +104,11 @@ foreach entry $sram_clock_pins {
 }
 puts "cts.tcl: $sram_count SRAM clock pins on buffers of their own beside register tree leaves"
 
+if {$spare_groups} {
+  source [file join [file dirname [info script]] spare_nets.tcl]
+  puts "cts.tcl: [spare_share_nets CLK] spare flops moved to the leaf of a register"
+}
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------

@@ -16,6 +16,20 @@ define_corners typical
 foreach file [string map {_SS_ _TT_} [corner_libraries slow]] { read_liberty -corner typical $file }
 read_db $ir_db
 read_sdc $func_sdc
+
+# Macro powers in mW by master. The released figures are the default, and a
+# grade passes its own in MACRO_POWER_MW.
+set macro_mw [flow_env MACRO_POWER_MW {fakeram_256x64 2.5 fakeram7_64x28 0.4}]
+if {[catch {dict size $macro_mw}]} { error "early_ir.tcl: MACRO_POWER_MW is not master and mW pairs: $macro_mw" }
+dict for {master mw} $macro_mw {
+  if {![string is double -strict $mw] || $mw <= 0} { error "early_ir.tcl: macro power $mw mW of $master is no positive number" }
+}
+set unpowered {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && ![dict exists $macro_mw $master]} { lappend unpowered $master }
+}
+if {[llength $unpowered]} { error "early_ir.tcl: no macro power for [lsort -unique $unpowered] ([llength $unpowered] macros)" }
 source $platform_dir/setRC.tcl
 
 # The kit gives M8 and M9 no resistance. Sign-off takes 0.01 on both, a little
@@ -39,9 +53,9 @@ set cell_watts [expr {[lindex $groups 3] - [lindex $groups 19]}]
 # Macro power
 # ------------------------------------------------------------------------------
 # The specification's figure replaces the fakeram views' own internal power.
-set macro_mw {fakeram_256x64 2.5 fakeram7_64x28 0.4}
 set macro_watts 0.0
 set macro_count 0
+set per_master {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $macro_mw $master]} continue
@@ -49,6 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power $watts -corner typical
   set macro_watts [expr {$macro_watts + $watts}]
   incr macro_count
+  dict incr per_master $master
 }
 
 # ------------------------------------------------------------------------------
@@ -112,6 +127,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
 puts [format "early_ir: cells %.1f mW at activity %.2f, clk %.0f ps; %d macros %.1f mW" \
   [expr {$cell_watts * 1e3}] $activity [get_property [get_clocks clk] period] $macro_count \
   [expr {$macro_watts * 1e3}]]
+puts "early_ir: macro powers [join [lmap {master count} $per_master { format "%d %s at %s mW" $count $master [dict get $macro_mw $master] }] {, }]"
 set failed 0
 dict for {net result} $results {
   lassign $result points worst place

@@ -131,6 +131,32 @@ set_io_pin_constraint -pin_names [lmap pin $request_pins { if {$pin in $middle_p
   -region bottom:2-[expr {$die_width - 2}]
 place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -corner_avoidance 2
 
+# A grade in revision A's slot takes every pin from revision A's table, since
+# the pin placer spreads them by the netlist, which the grade changes.
+if {$pin_table ne ""} {
+  set stream [open $pin_table]
+  set moved 0
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string match pin\t* $line]} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1 status
+    set terminal [$block findBTerm $name]
+    if {$terminal eq "NULL"} { error "floorplan.tcl: pin $name of $pin_table is not a port" }
+    foreach pin [$terminal getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $terminal]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    # The database calls the DEF's FIXED firm.
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr moved
+  }
+  close $stream
+  set signal_pins 0
+  foreach terminal [$block getBTerms] {
+    if {[$terminal getSigType] ni {POWER GROUND}} { incr signal_pins }
+  }
+  if {$moved != $signal_pins} { error "floorplan.tcl: $moved pins in $pin_table, $signal_pins signal ports" }
+  puts "floorplan.tcl: $moved pins placed as $pin_table gives them"
+}
+
 # ------------------------------------------------------------------------------
 # Regions
 # ------------------------------------------------------------------------------
@@ -207,5 +233,23 @@ grow_walker_strip
 # are dropped.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_height 2.0 -row_min_width 4.0
+
+# The way channels keep room for the spare groups, which come in after
+# placement (flow/spares.tcl).
+if {$spare_groups} {
+  source [file join [file dirname [info script]] spare_sites.tcl]
+  set reserved 0
+  foreach stretch $stretches {
+    lassign $stretch x0 x1
+    foreach target [spare_channel_targets $stretch] {
+      foreach row [dict keys $row_segments] {
+        if {[um $row] < $target - 0.6 || [um $row] > $target + 0.6} continue
+        block_row_gaps $row [dbu [expr {$x0 + $macro_halo}]] [dbu [expr {$x1 - $macro_halo}]]
+      }
+      incr reserved
+    }
+  }
+  puts "floorplan.tcl: room kept for $reserved spare groups in the way channels"
+}
 
 save_stage 2_1_floorplan

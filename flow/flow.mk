@@ -17,9 +17,10 @@ RTL_FILES      ?= $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildca
 WALKERS        ?= 4
 PYTHON         ?= $(or $(PYTHON_EXE),python3)
 FLOW_GRADE     ?=
+ROUTED_STAGE   ?= 5_3_antenna
 GRADE_SETTINGS  = $(if $(FLOW_GRADE),$(FLOW_DIR)/settings_$(FLOW_GRADE).tcl)
 
-export PLATFORM_DIR FUNC_SDC WALKERS FLOW_GRADE
+export PLATFORM_DIR FUNC_SDC WALKERS FLOW_GRADE ROUTED_STAGE
 export RESULTS_DIR = $(abspath $(BUILD_DIR))
 export REPORTS_DIR := $(abspath $(REPORTS_DIR))
 
@@ -39,13 +40,15 @@ LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(BUDGET_SDC),$(SYNTH_VERSION) $(WALKERS)))
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl \
-  $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/scan_swap.tcl,$(LAYOUT_VERSION)))
+  $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/spare_sites.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,place,$(BUILD_DIR)/2_3_scan.odb $(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl \
   $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_sites.tcl,$(LAYOUT_VERSION)))
-$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl,$(LAYOUT_VERSION)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spare_nets.tcl,$(LAYOUT_VERSION)))
 $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl \
-  $(FLOW_DIR)/spare_keepouts.tcl $(FLOW_DIR)/spare_sites.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/antenna.tcl,$(LAYOUT_VERSION)))
-$(eval $(call stamp,finish,$(BUILD_DIR)/5_3_antenna.odb $(LAYOUT_COMMON) $(FLOW_DIR)/fill.tcl \
+  $(FLOW_DIR)/spare_keepouts.tcl $(FLOW_DIR)/spare_sites.tcl $(FLOW_DIR)/spare_nets.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/antenna.tcl,$(LAYOUT_VERSION)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_3_antenna.odb $(LAYOUT_COMMON) $(FLOW_DIR)/eco_timing.tcl \
+  $(FLOW_DIR)/spare_keepouts.tcl $(FLOW_DIR)/spare_sites.tcl $(FLOW_DIR)/spare_nets.tcl,$(LAYOUT_VERSION)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/$(ROUTED_STAGE).odb $(LAYOUT_COMMON) $(FLOW_DIR)/fill.tcl \
   $(FLOW_DIR)/final.tcl $(FLOW_DIR)/merge_gds.py,$(LAYOUT_VERSION)))
 $(eval $(call stamp,picture,$(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def $(FLOW_DIR)/picture.tcl,))
 
@@ -82,6 +85,11 @@ $(BUILD_DIR)/5_3_antenna.odb: $(BUILD_DIR)/.route.inputs
 	$(call run_layout,$(FLOW_DIR)/global_route.tcl,$(LOGS_DIR)/5_1_global_route.log)
 	$(call run_layout,$(FLOW_DIR)/detail_route.tcl,$(LOGS_DIR)/5_2_detail_route.log)
 	$(call run_layout,$(FLOW_DIR)/antenna.tcl,$(LOGS_DIR)/5_3_antenna.log)
+
+# A grade whose ROUTED_STAGE is 5_4_eco repairs the last violations on the
+# routed wires before fill.
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/.eco.inputs
+	$(call run_layout,$(FLOW_DIR)/eco_timing.tcl,$(LOGS_DIR)/5_4_eco.log)
 
 # The GDS merge uses the open layout viewer's library, as the layout tool
 # streams no cell layouts.

@@ -9,6 +9,7 @@ POWER_THREADS  ?= 4
 BUMPS_DEF      ?= $(BUILD_DIR)/6_final.def
 BUMPS_FILE     ?= signoff/iommu_bumps.toml
 IR_DB          ?= $(BUILD_DIR)/3_place.odb
+MACRO_POWER_MW ?=
 
 .PHONY: bump_sources bump_sources_case early_ir
 
@@ -43,5 +44,6 @@ early_ir:
 	@test -f $(IR_DB) || { echo "early_ir: $(IR_DB) is missing, run make place"; exit 1; }
 	@mkdir -p $(POWER_DIR)
 	POWER_DIR=$(abspath $(POWER_DIR)) IR_DB=$(abspath $(IR_DB)) BUMPS_FILE=$(abspath $(BUMPS_FILE)) \
-	REPORTS_DIR=$(abspath $(POWER_DIR)/reports) $(call run_layout,$(FLOW_DIR)/early_ir.tcl,$(POWER_DIR)/early_ir.log)
+	MACRO_POWER_MW="$(MACRO_POWER_MW)" REPORTS_DIR=$(abspath $(POWER_DIR)/reports) \
+	  $(call run_layout,$(FLOW_DIR)/early_ir.tcl,$(POWER_DIR)/early_ir.log)
 	@grep '^early_ir' $(POWER_DIR)/early_ir.log

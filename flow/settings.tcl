@@ -16,6 +16,7 @@ set results_dir    [flow_env RESULTS_DIR]
 set reports_dir    [flow_env REPORTS_DIR $results_dir/reports]
 set func_sdc       [flow_env FUNC_SDC]
 set thread_count   [flow_env THREADS 8]
+set routed_stage   [flow_env ROUTED_STAGE 5_3_antenna]
 set design_top     iommu
 file mkdir $results_dir $reports_dir
 set_thread_count $thread_count
@@ -225,6 +226,7 @@ set pin_track_pitch           0.048
 set pin_depth                 0.084
 set notch_pin_inset           0.12
 set memory_pin_span           {24.0 228.0}
+set pin_table                 ""
 
 # Instances found by name
 set walker_patterns  {*u_walker.* u_mem_read_port.*}
@@ -267,6 +269,7 @@ set spare_groups_min    83
 set spare_keepout       10.0
 set spare_channel_pitch 30.0
 set spare_grid_pitch    20.0
+set spare_register_reach 25.0
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -284,6 +287,7 @@ set cts_sram_buffer  BUFx8_ASAP7_75t_SL
 set cts_clock_layer  M5
 set setup_margin     0
 set hold_margin      5
+set eco_hold_margin  4
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -10,6 +10,7 @@
 # logic, and the handshake's gates stand right at their pins.
 set strip_region   0
 set handshake_box  {145.0 1.08 164.0 14.0}
+set pin_table      [file join [file dirname [info script]] .. fast pins_revision_a.tsv]
 
 # ------------------------------------------------------------------------------
 # Spare cells

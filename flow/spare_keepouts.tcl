@@ -2,36 +2,26 @@
 # spare_keepouts.tcl : spare groups moved clear of the keep-outs
 # ==============================================================================
 # Sourced by global_route.tcl after the last hold repair and before
-# legalization. The handshake and the credit counters are placed and sized
+# legalization, and by any later step that repairs hold. The handshake and the credit counters are placed and sized
 # by then, and the macro-input hold buffers are in. A group with a cell
 # within 10 um of one of their cells, or in a way-channel row that holds a
 # hold buffer, moves whole to the nearest free sites that break neither.
 
 set block [ord::get_db_block]
+
+# The channel rows stay blocked against hold repair until its last pass,
+# which sets spare_last_pass; fill may use them after that.
+if {![info exists spare_last_pass]} { set spare_last_pass 0 }
+if {$spare_last_pass} {
+  set blockages [$block getBlockages]
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+  puts "spare_keepouts.tcl: [llength $blockages] blockages of the channel rows removed"
+}
+
 source [file join [file dirname [info script]] spare_sites.tcl]
 set guarded_boxes [spare_guarded_boxes]
 
-# ------------------------------------------------------------------------------
-# Hold rows
-# ------------------------------------------------------------------------------
-# Buffers and delay cells in series behind each SRAM input but the clock
-set macro_hold_cells [dict create]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach terminal [$macro getITerms] {
-    if {![$terminal isInputSignal] || [[$terminal getMTerm] getSigType] eq "CLOCK"} continue
-    set net [$terminal getNet]
-    while {$net ne "NULL"} {
-      set source ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set source [$other getInst] }
-      }
-      if {$source eq "" || ![regexp {^(HB\d+xp67|BUF)} [[$source getMaster] getName]]} break
-      dict set macro_hold_cells [$source getName] $source
-      set net [[$source findITerm A] getNet]
-    }
-  }
-}
+set macro_hold_cells [spare_macro_hold_cells]
 
 # ------------------------------------------------------------------------------
 # Groups that break a keep-out
@@ -76,21 +66,8 @@ puts "spare_keepouts.tcl: [llength $guarded_boxes] guarded cells, [dict size $ma
 # ------------------------------------------------------------------------------
 if {[llength $breaking]} {
   spare_sites_map
-  foreach box $guarded_boxes {
-    lassign $box x0 y0 x1 y1
-    bar_box [expr {$x0 - $spare_keepout}] [expr {$y0 - $spare_keepout}] [expr {$x1 + $spare_keepout}] \
-      [expr {$y1 + $spare_keepout}]
-  }
-  # A channel row with a hold cell is taken across the channel's width.
-  dict for {name cell} $macro_hold_cells {
-    lassign [spare_edges $cell] x0 y0 x1 y1
-    foreach stretch $stretches {
-      lassign $stretch sx0 sx1 sy0 sy1
-      if {($x0 + $x1) / 2 > $sx0 && ($x0 + $x1) / 2 < $sx1 && $y0 >= $sy0 && $y0 < $sy1} {
-        occupy [lindex [$cell getLocation] 1] [dbu $sx0] [dbu $sx1]
-      }
-    }
-  }
+  spare_guard $guarded_boxes
+  spare_occupy_hold_rows $macro_hold_cells
   set moved 0
   foreach item $breaking {
     lassign $item group members
@@ -126,9 +103,18 @@ if {[llength $breaking]} {
       $inst setLocation $px $py
       $inst setPlacementStatus FIRM
     }
+    if {$x_low ne "" && !$spare_last_pass} {
+      foreach row [lsort -integer -unique [lmap {suffix master place} $placed { lindex $place 1 }]] {
+        block_row_gaps $row $x_low $x_high
+      }
+    }
     incr moved
     puts [format "spare_keepouts.tcl: %s moved from %.1f %.1f to %.1f %.1f" $group $x $y [um [lindex $placed 2 0]] \
       [um [lindex $placed 2 1]]]
   }
   puts "spare_keepouts.tcl: $moved groups moved"
 }
+
+# Scan enable nets that repair split by place
+source [file join [file dirname [info script]] spare_nets.tcl]
+puts "spare_keepouts.tcl: [spare_share_nets SE] spare flops moved to the scan enable net of a register"

@@ -104,6 +104,7 @@ proc spare_sites_map {} {
   uplevel #0 {
     array unset barred
     array unset occupied
+    array unset guard_bins
     set die [$block getDieArea]
     set bins_x [expr {int(ceil([um [$die xMax]])) + 1}]
     set bins_y [expr {int(ceil([um [$die yMax]])) + 1}]
@@ -129,6 +130,10 @@ proc spare_sites_map {} {
     }
     set row_bottom [tcl::mathfunc::min {*}[dict keys $row_segments]]
 
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      occupy [$box yMin] [$box xMin] [$box xMax]
+    }
     if {![info exists spare_sites_free]} { set spare_sites_free {} }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [lsearch -exact $spare_sites_free [$inst getName]] >= 0} continue
@@ -152,7 +157,32 @@ proc site_free {y x0 x1} {
   foreach box $::macro_boxes {
     if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < $y1 && [lindex $box 3] > $y} { return 0 }
   }
-  return [expr {![is_barred [um $x0] [um $y] [um $x1] [um [expr {$y1 - 1}]]]}]
+  if {[is_barred [um $x0] [um $y] [um $x1] [um [expr {$y1 - 1}]]]} { return 0 }
+  return [expr {![near_guarded [list [um $x0] [um $y] [um $x1] [um $y1]]]}]
+}
+
+# Guarded cells keep spares out to the keep-out distance, measured between
+# boxes as the spare check measures it. Boxes are kept in 10 um bins.
+proc spare_guard {boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set i [expr {int($x0 / 10)}]} {$i <= int($x1 / 10)} {incr i} {
+      for {set j [expr {int($y0 / 10)}]} {$j <= int($y1 / 10)} {incr j} { lappend ::guard_bins($i,$j) $box }
+    }
+  }
+}
+proc near_guarded {box} {
+  lassign $box x0 y0 x1 y1
+  set reach [expr {int(ceil($::spare_keepout / 10.0))}]
+  for {set i [expr {int($x0 / 10) - $reach}]} {$i <= int($x1 / 10) + $reach} {incr i} {
+    for {set j [expr {int($y0 / 10) - $reach}]} {$j <= int($y1 / 10) + $reach} {incr j} {
+      if {![info exists ::guard_bins($i,$j)]} continue
+      foreach other $::guard_bins($i,$j) {
+        if {[spare_box_distance $box $other] < $::spare_keepout} { return 1 }
+      }
+    }
+  }
+  return 0
 }
 
 # The nearest free place for a master to a target, row by row within a radius
@@ -245,4 +275,76 @@ foreach channel $channels {
   } else {
     lappend stretches $channel
   }
+}
+
+# ------------------------------------------------------------------------------
+# Hold rows
+# ------------------------------------------------------------------------------
+# Buffers and delay cells in series behind each SRAM input but the clock, by
+# name
+proc spare_macro_hold_cells {} {
+  set cells [dict create]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach terminal [$macro getITerms] {
+      if {![$terminal isInputSignal] || [[$terminal getMTerm] getSigType] eq "CLOCK"} continue
+      set net [$terminal getNet]
+      while {$net ne "NULL"} {
+        set source ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set source [$other getInst] }
+        }
+        if {$source eq "" || ![regexp {^(HB\d+xp67|BUF)} [[$source getMaster] getName]]} break
+        dict set cells [$source getName] $source
+        set net [[$source findITerm A] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# A channel row with one of them is taken across the channel's width.
+proc spare_occupy_hold_rows {cells} {
+  dict for {name cell} $cells {
+    lassign [spare_edges $cell] x0 y0 x1 y1
+    foreach stretch $::stretches {
+      lassign $stretch sx0 sx1 sy0 sy1
+      if {($x0 + $x1) / 2 > $sx0 && ($x0 + $x1) / 2 < $sx1 && $y0 >= $sy0 && $y0 < $sy1} {
+        occupy [lindex [$cell getLocation] 1] [dbu $sx0] [dbu $sx1]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Channel rows
+# ------------------------------------------------------------------------------
+# Places of the groups along a stretch: evenly, 8 um inside the pitch, since
+# channels filled up where two stacked slices meet and pushed a group 15 um
+# off its place (1.25 GHz grade).
+proc spare_channel_targets {stretch} {
+  lassign $stretch x0 x1 y0 y1
+  set count [expr {int(ceil(($y1 - $y0) / ($::spare_channel_pitch - 8.0)))}]
+  set targets {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend targets [expr {$y0 + ($index + 0.5) * ($y1 - $y0) / $count}]
+  }
+  return $targets
+}
+
+# A blockage over the free sites of a row between two x, since the placer's
+# check refuses a fixed cell under one
+proc block_row_gaps {y x_low x_high} {
+  set spans {}
+  for {set bin [expr {$x_low / $::bin_width}]} {$bin <= $x_high / $::bin_width} {incr bin} {
+    if {[info exists ::occupied($y,$bin)]} { lappend spans {*}$::occupied($y,$bin) }
+  }
+  set x $x_low
+  foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
+    lassign $span x0 x1
+    if {$x1 <= $x_low || $x0 >= $x_high} continue
+    if {$x0 > $x} { odb::dbBlockage_create $::block $x $y $x0 [expr {$y + $::row_height}] }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < $x_high} { odb::dbBlockage_create $::block $x $y $x_high [expr {$y + $::row_height}] }
 }

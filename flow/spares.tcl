@@ -11,11 +11,8 @@
 source [file join [file dirname [info script]] spare_sites.tcl]
 
 # Reach of the handshake and the credit counters
-foreach box [spare_guarded_boxes] {
-  lassign $box x0 y0 x1 y1
-  bar_box [expr {$x0 - $spare_keepout}] [expr {$y0 - $spare_keepout}] [expr {$x1 + $spare_keepout}] \
-    [expr {$y1 + $spare_keepout}]
-}
+set guarded_boxes [spare_guarded_boxes]
+spare_guard $guarded_boxes
 
 # Every input is held low by the group's tie cell. Clock, scan enable and the
 # chain links of the flops are made below.
@@ -52,41 +49,66 @@ proc commit_group {placed channel} {
 # ------------------------------------------------------------------------------
 # Rows that a group holds in a way channel are blocked over the channel's
 # width, so hold repair puts no macro-input buffer beside a spare.
-# Blockages cover only the free sites, since the placer's check refuses a
-# fixed cell under one.
-proc block_row_gaps {y x_low x_high} {
-  set spans {}
-  for {set bin [expr {$x_low / $::bin_width}]} {$bin <= $x_high / $::bin_width} {incr bin} {
-    if {[info exists ::occupied($y,$bin)]} { lappend spans {*}$::occupied($y,$bin) }
+proc commit_channel_group {placed x_low x_high} {
+  commit_group $placed 1
+  foreach row [lsort -integer -unique [lmap {suffix master place} $placed { lindex $place 1 }]] {
+    block_row_gaps $row $x_low $x_high
+    incr ::blocked_rows
   }
-  set x $x_low
-  foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
-    lassign $span x0 x1
-    if {$x1 <= $x_low || $x0 >= $x_high} continue
-    if {$x0 > $x} { odb::dbBlockage_create $::block $x $y $x0 [expr {$y + $::row_height}] }
-    set x [expr {max($x, $x1)}]
-  }
-  if {$x < $x_high} { odb::dbBlockage_create $::block $x $y $x_high [expr {$y + $::row_height}] }
 }
+
+# Groups walk along each stretch: the next one stands as far on as it can
+# within the pitch less 4 um, for the room that later keep-out moves take,
+# or else within the pitch. Where no place is left within the pitch, the
+# group before goes as far on as the pitch allows and the walk goes on from
+# it. Credit-counter logic in a channel barred 20 um of it and pushed evenly
+# spaced groups 30.2 um apart (1.25 GHz grade). The places that the
+# floorplan kept free are tried first.
+proc channel_step {from aims xc x_low x_high targets} {
+  foreach aim $aims {
+    set reserved [lmap target $targets { expr {$target > $from + 2.0 && $target <= $from + $aim - 1.0 ? $target : [continue]} }]
+    foreach target [concat [lsort -real -decreasing $reserved] \
+                      [lmap step {1 3 5 7 9 11 13 15 17 19 21} { expr {$from + $aim - $step} }]] {
+      if {$target <= $from + 2.0} continue
+      set placed [place_group $xc $target 2.0 $x_low $x_high]
+      if {![llength $placed]} continue
+      set centre [group_centre_y $placed]
+      if {$centre > $from + 0.5 && $centre <= $from + $aim} { return $placed }
+      unplace_group $placed
+    }
+  }
+  return {}
+}
+
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set blocked_rows 0
 foreach stretch $stretches {
   lassign $stretch x0 x1 y0 y1
   set xc [expr {($x0 + $x1) / 2}]
   set x_low [dbu [expr {$x0 + $macro_halo}]]
   set x_high [dbu [expr {$x1 - $macro_halo}]]
-  set length [expr {$y1 - $y0}]
-  set count [expr {int(ceil($length / $spare_channel_pitch))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set placed [place_group $xc [expr {$y0 + ($index + 0.5) * $length / $count}] [expr {0.5 * $length / $count}] \
-      $x_low $x_high]
-    if {![llength $placed]} { error [format "spares.tcl: no room for a group in the channel at x %.1f" $x0] }
-    commit_group $placed 1
-    set rows [lsort -integer -unique [lmap {suffix master place} $placed { lindex $place 1 }]]
-    foreach row $rows {
-      block_row_gaps $row $x_low $x_high
-      incr blocked_rows
+  set targets [spare_channel_targets $stretch]
+  set walk {}
+  set backed 0
+  set aims [list [expr {$spare_channel_pitch - 4.0}] $spare_channel_pitch]
+  while {1} {
+    set last [expr {[llength $walk] ? [group_centre_y [lindex $walk end]] : $y0}]
+    if {$y1 - $last <= $spare_channel_pitch - 4.0} break
+    set placed [channel_step $last $aims $xc $x_low $x_high $targets]
+    if {[llength $placed]} {
+      lappend walk $placed
+      set aims [list [expr {$spare_channel_pitch - 4.0}] $spare_channel_pitch]
+      continue
     }
+    if {![llength $walk] || [incr backed] > 4} {
+      error [format "spares.tcl: no room for a group within %.0f um of y %.1f in the channel at x %.1f" \
+        $spare_channel_pitch $last $x0]
+    }
+    unplace_group [lindex $walk end]
+    set walk [lrange $walk 0 end-1]
+    set aims [list $spare_channel_pitch]
   }
+  foreach placed $walk { commit_channel_group $placed $x_low $x_high }
 }
 puts "spares.tcl: [llength $stretches] channel stretches, [llength $groups] groups in them, $blocked_rows rows blocked"
 
@@ -94,7 +116,27 @@ puts "spares.tcl: [llength $stretches] channel stretches, [llength $groups] grou
 # Grid
 # ------------------------------------------------------------------------------
 # A point on a macro or in a channel is skipped; one that is barred takes the
-# nearest room within 10 um, or none.
+# nearest room within 10 um, or none. A point with no register within 25 um
+# is skipped too: its flop would take a clock leaf of its own, and moved to
+# the nearest register's leaf it put 79 ps of slew there (1.25 GHz grade).
+set register_bins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend register_bins "[expr {int([um $x]) / 10}],[expr {int([um $y]) / 10}]" [list [um $x] [um $y]]
+}
+proc register_within {x y reach} {
+  for {set i [expr {int(($x - $reach) / 10)}]} {$i <= int(($x + $reach) / 10)} {incr i} {
+    for {set j [expr {int(($y - $reach) / 10)}]} {$j <= int(($y + $reach) / 10)} {incr j} {
+      if {![dict exists $::register_bins "$i,$j"]} continue
+      foreach point [dict get $::register_bins "$i,$j"] {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set lonely 0
 set core [$block getCoreArea]
 for {set y [expr {$spare_grid_pitch / 2}]} {$y < [um [$core yMax]]} {set y [expr {$y + $spare_grid_pitch}]} {
   for {set x [expr {$spare_grid_pitch / 2}]} {$x < [um [$core xMax]]} {set x [expr {$x + $spare_grid_pitch}]} {
@@ -113,6 +155,10 @@ for {set y [expr {$spare_grid_pitch / 2}]} {$y < [um [$core yMax]]} {set y [expr
       if {$x > $x0 - $macro_halo && $x < $x1 + $macro_halo && $y > $y0 && $y < $y1} { set in_channel 1 }
     }
     if {$in_channel} continue
+    if {![register_within $x $y $spare_register_reach]} {
+      incr lonely
+      continue
+    }
     set placed [place_group $x $y 10.0]
     if {![llength $placed]} {
       puts [format "spares.tcl: no room for a group at %.1f %.1f" $x $y]
@@ -128,7 +174,8 @@ foreach group $groups {
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-puts [format "spares.tcl: %d groups placed, %.2f um2" [llength $groups] $spare_area]
+puts [format "spares.tcl: %d groups placed, %.2f um2, %d grid points with no register near" [llength $groups] \
+  $spare_area $lonely]
 if {[llength $groups] < $spare_groups_min} {
   error "spares.tcl: [llength $groups] groups, $spare_groups_min wanted"
 }
@@ -136,8 +183,10 @@ if {[llength $groups] < $spare_groups_min} {
 # ------------------------------------------------------------------------------
 # Clock domains
 # ------------------------------------------------------------------------------
-# Each register behind the control clock gate marks the spare flop nearest
-# to it; the marked flops take the control clock, the others clk.
+# Each spare flop takes the clock of the register nearest to it, so that the
+# tree builder finds it a leaf among registers. A core flop in the north band
+# took a leaf of its own among the control registers, and moving it to a
+# core leaf 82 um away put 79 ps of slew on that leaf (1.25 GHz grade).
 proc spare_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -171,11 +220,29 @@ while {[llength $queue]} {
 }
 
 set spare_flops [lmap group $groups { $block findInst [lindex $group 0]_flop }]
-set domain [dict create]
-set marks [dict create]
-foreach flop $spare_flops { dict set domain [$flop getName] core }
+set registers {}
 foreach register [$block getInsts] {
-  if {![string match SDFH* [[$register getMaster] getName]] || [string match spare_* [$register getName]]} continue
+  if {[string match SDFH* [[$register getMaster] getName]] && ![string match spare_* [$register getName]]} {
+    lappend registers $register
+  }
+}
+set domain [dict create]
+set clock_of [dict create]
+foreach flop $spare_flops {
+  set best ""
+  foreach register $registers {
+    set reach [spare_distance $flop $register]
+    if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $register] }
+  }
+  set net [[[lindex $best 1] findITerm CLK] getNet]
+  dict set clock_of [$flop getName] $net
+  dict set domain [$flop getName] [expr {[dict exists $control_nets [$net getName]] ? "control" : "core"}]
+}
+
+# Each control register also marks the spare flop nearest to it, which then
+# takes the control clock of that register, so that control registers away
+# from the north band find a control spare flop too.
+foreach register $registers {
   set net [[$register findITerm CLK] getNet]
   if {$net eq "NULL" || ![dict exists $control_nets [$net getName]]} continue
   set best ""
@@ -183,25 +250,23 @@ foreach register [$block getInsts] {
     set reach [spare_distance $flop $register]
     if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $flop] }
   }
-  dict incr marks [[lindex $best 1] getName]
+  set flop [lindex $best 1]
+  if {[dict get $domain [$flop getName]] eq "control"} continue
+  dict set domain [$flop getName] control
+  dict set clock_of [$flop getName] $net
 }
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 # Chains are read from scan_in through the SI links that scan_stitch.tcl
-# made. Each spare flop goes in front of a flop of its own domain whose link
-# comes from that domain too, in the chain that the detour costs least and
-# that has room, so that the chains stay within one flop of each other.
+# made. Each spare flop goes into the link that the detour costs least, in a
+# chain with room, so that the chains stay within one flop of each other.
 set si_load [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   if {$net ne "NULL"} { dict set si_load [$net getName] $inst }
-}
-proc flop_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  expr {$net ne "NULL" && [dict exists $::control_nets [$net getName]] ? "control" : "core"}
 }
 # The flop behind a link net, through the buffers that repair may have put
 # on a link or on a flop output that also feeds logic
@@ -230,9 +295,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous ""
   set count 0
   while {[set next [chain_successor $net]] ne ""} {
-    if {$previous ne "" && [flop_domain $previous] eq [flop_domain $next]} {
-      lappend links [list $chain [flop_domain $next] $previous $next]
-    }
+    if {$previous ne ""} { lappend links [list $chain $previous $next] }
     set previous $next
     set net [[$next findITerm QN] getNet]
     incr count
@@ -247,71 +310,52 @@ foreach chain [lsort -integer -decreasing -indices $lengths] {
   incr extra -1
 }
 
-# Control flops go only where chains with control links have room, those
-# that the most control registers marked first.
-set control_room 0
-dict for {chain free} $room {
-  if {[llength [lsearch -all -inline -index 0 [lsearch -all -inline -index 1 $links control] $chain]]} {
-    incr control_room $free
-  }
-}
-puts "spares.tcl: [dict size $marks] spare flops nearest a control register, room for $control_room behind control links\
-  ([llength [lsearch -all -index 1 $links control]] control links)"
-foreach {name count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $marks] 0 [expr {2 * $control_room - 1}]] {
-  dict set domain $name control
-}
-
-# Cheapest link of each chain for each flop, control flops served first
+# Cheapest link of each chain for each flop. A control flop may stand
+# between core flops: in shift mode both clocks come through the open gate,
+# and the flow repairs hold on the links.
 set choices {}
 foreach flop $spare_flops {
   set best [dict create]
   foreach link $links {
-    lassign $link chain link_domain previous next
-    if {$link_domain ne [dict get $domain [$flop getName]]} continue
+    lassign $link chain previous next
     set cost [expr {[spare_distance $flop $previous] + [spare_distance $flop $next]}]
-    if {![dict exists $best $chain] || $cost < [lindex [dict get $best $chain] 0]} {
-      dict set best $chain [list $cost $link]
-    }
+    if {![dict exists $best $chain] || $cost < [dict get $best $chain]} { dict set best $chain $cost }
   }
-  dict for {chain entry} $best {
-    lappend choices [list [expr {[dict get $domain [$flop getName]] eq "control" ? 0 : 1}] [lindex $entry 0] $flop $chain]
-  }
+  dict for {chain cost} $best { lappend choices [list $cost $flop $chain] }
 }
-set choices [lsort -integer -index 0 [lsort -integer -index 1 $choices]]
+set choices [lsort -integer -index 0 $choices]
 set assigned [dict create]
 foreach choice $choices {
-  lassign $choice rank cost flop chain
+  lassign $choice cost flop chain
   if {[dict exists $assigned [$flop getName]] || [dict get $room $chain] <= 0} continue
   dict set assigned [$flop getName] $chain
   dict incr room $chain -1
 }
 if {[dict size $assigned] != [llength $spare_flops]} { error "spares.tcl: no chain has room for every spare flop" }
 
-# Insertion in front of the chosen flop, which lends its clock and scan
-# enable nets
+# Insertion in front of the chosen flop, which lends its scan enable net
 set inserted 0
 foreach flop $spare_flops {
   set chain [dict get $assigned [$flop getName]]
   set best ""
   foreach link $links {
-    lassign $link link_chain link_domain previous next
-    if {$link_chain != $chain || $link_domain ne [dict get $domain [$flop getName]]} continue
+    lassign $link link_chain previous next
+    if {$link_chain != $chain} continue
     set cost [expr {[spare_distance $flop $previous] + [spare_distance $flop $next]}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $link] }
   }
-  lassign [lindex $best 1] link_chain link_domain previous next
+  lassign [lindex $best 1] link_chain previous next
   set link [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$flop findITerm SI] connect $link
   set output [odb::dbNet_create $block [$flop getName]_scan]
   [$flop findITerm QN] connect $output
   [$next findITerm SI] connect $output
-  [$flop findITerm CLK] connect [[$next findITerm CLK] getNet]
+  [$flop findITerm CLK] connect [dict get $clock_of [$flop getName]]
   [$flop findITerm SE] connect [[$next findITerm SE] getNet]
   # the new flop now stands between the two
   set index [lsearch -exact $links [lindex $best 1]]
-  set links [lreplace $links $index $index [list $link_chain $link_domain $previous $flop] \
-    [list $link_chain $link_domain $flop $next]]
+  set links [lreplace $links $index $index [list $link_chain $previous $flop] [list $link_chain $flop $next]]
   incr inserted
 }
 set control_count [llength [lsearch -all [dict values $domain] control]]

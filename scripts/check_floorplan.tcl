@@ -182,6 +182,12 @@ foreach macro $macros {
 if {$revision eq "b"} {
   result revision_b_strip [expr {$strip_group eq "NULL" && $in_strip == 0}] \
     "strip given up, $in_strip cells or macros below the core edge at y $core_bottom um"
+} elseif {!$strip_region} {
+  # A grade that frees the strip may place logic there, so the cells are
+  # counted and only a leftover strip group fails.
+  set group_left [expr {$strip_group eq "NULL" ? "no strip group" : "a strip group of [llength [$strip_group getInsts]] cells remains"}]
+  result revision_b_strip [expr {$strip_group eq "NULL"}] \
+    "N/A, revision B is not cut from this grade (strip_region 0): $group_left, $in_strip cells or macros below y $strip_top um"
 } else {
   result revision_b_strip [expr {$strip_group ne "NULL" && $in_strip == 0 && $strip_members > 0}] \
     "$strip_members cells of the strip group, $in_strip other cells or macros below y $strip_top um"

@@ -4,7 +4,8 @@
 # Run in OpenROAD or the layout tool with SLEW_DB (a routed database or DEF),
 # SLEW_SPEF, SLEW_CORNER (slow, typical or fast), SLEW_OUT and PLATFORM_DIR
 # set. SLEW_WHATIF=N adds one scan flop to each of the N worst leaves in turn;
-# the database is never written.
+# the database is never written. SLEW_LIMIT (ps), where set, fails a worst
+# pin above it.
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default eq ""} { fail "$name is not set" }
@@ -22,8 +23,10 @@ set output       [setting SLEW_OUT]
 set leaf_output  [setting SLEW_LEAVES none]
 set count        [setting SLEW_COUNT 20]
 set sdc          [setting SLEW_SDC [setting FUNC_SDC constraints/iommu_func.sdc]]
+set limit        [setting SLEW_LIMIT none]
 set_thread_count [setting SLEW_THREADS 4]
 if {![dict exists {slow SS typical TT fast FF} $corner]} { fail "corner $corner is none of slow, typical, fast" }
+if {$limit ne "none" && ![string is double -strict $limit]} { fail "limit $limit is no number" }
 set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # ------------------------------------------------------------------------------
@@ -187,6 +190,14 @@ if {$leaf_output ne "none"} {
 lassign [lindex $clock_pins 0] pin slew
 puts [format "clock_slew: %s corner, worst %s ps at %s on %s; %d register clock pins on %d leaves" $corner \
   [ps $slew] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] [llength $clock_pins] [dict size $leaf_worst]]
+if {$limit ne "none"} {
+  set over 0
+  foreach item $clock_pins { if {[lindex $item 1] > $limit} { incr over } }
+  set verdict [expr {$slew <= $limit ? "PASS" : "FAIL"}]
+  puts [format "%s clock_slew %s corner, worst %s ps, limit %s ps, %d register clock pins over" $verdict $corner [ps $slew] \
+    $limit $over]
+  if {$verdict eq "FAIL"} { exit 1 }
+}
 
 # ------------------------------------------------------------------------------
 # One more flop on the worst leaves

@@ -2,7 +2,10 @@
 # ==============================================================================
 # compare_pins.py : pins, macros and cells of two revisions
 # ==============================================================================
-"""Compare pins, macros and standard cells of revision B with revision A."""
+"""Compare pins, macros and standard cells of revision B with revision A.
+With --identical, a layout on revision A's outline (a speed grade) must have
+the same outline, macros and every pin alike in name, layer, shape and
+position."""
 
 import re
 import sys
@@ -314,9 +317,9 @@ def position(shapes, units):
     return f"({microns((x1 + x2) / 2, units)}, {microns((y1 + y2) / 2, units)})"
 
 
-def pin_change(name, before, after, units):
+def pin_change(name, before, after, units, other="REV_B"):
     if after is None:
-        return f"{name} missing from REV_B"
+        return f"{name} missing from {other}"
     layers_before = "/".join(sorted({layer for _, layer, _ in before}))
     layers_after = "/".join(sorted({layer for _, layer, _ in after}))
     if layers_before != layers_after:
@@ -346,13 +349,13 @@ def compare_outline(outline_a, outline_b, units):
     return True, detail, shift
 
 
-def compare_identical(names, pins_a, pins_b, units):
+def compare_identical(names, pins_a, pins_b, units, other="REV_B"):
     problems = []
     for name in names:
         before = pins_a[name][1]
         after = pins_b[name][1] if name in pins_b else None
         if before != after:
-            problems.append(pin_change(name, before, after, units))
+            problems.append(pin_change(name, before, after, units, other))
     if problems:
         return False, f"{len(problems)} of {len(names)} differ: {listing(problems)}"
     return True, f"{len(names)} identical"
@@ -416,10 +419,10 @@ def standard_cell(master):
     return bool(STANDARD_CELL.search(master)) and not master.startswith(PHYSICAL_ONLY)
 
 
-def compare_macros(components_a, components_b, units):
+def compare_macros(components_a, components_b, units, other="REV_B"):
     macros_a = {name for name, (master, _) in components_a.items() if not STANDARD_CELL.search(master)}
     macros_b = {name for name, (master, _) in components_b.items() if not STANDARD_CELL.search(master)}
-    problems = [f"{name} missing from REV_B" for name in sorted(macros_a - macros_b)]
+    problems = [f"{name} missing from {other}" for name in sorted(macros_a - macros_b)]
     problems += [f"{name} missing from REV_A" for name in sorted(macros_b - macros_a)]
     for name in sorted(macros_a & macros_b):
         master_a, placement_a = components_a[name]
@@ -515,12 +518,73 @@ def compare(path_a, path_b):
     return results
 
 
+def compare_same_outline(path_a, path_b):
+    """Outline, macros and every pin of a layout that keeps revision A's slot."""
+    other = "OTHER"
+    units, outline_a, pins_a, components_a = read_def(path_a)
+    units_b, outline_b, pins_b, components_b = read_def(path_b)
+    if units_b != units:
+        raise ParseError(f"UNITS differ: {units} in REV_A, {units_b} in {other}")
+
+    named_edges = edges(outline_a)
+    classes = {name: [] for name, *_ in named_edges}
+    classes["interior"] = []
+    supply = []
+    for name in sorted(pins_a):
+        is_supply, shapes = pins_a[name]
+        if is_supply:
+            supply.append(name)
+        else:
+            classes[edge_of(shapes, named_edges, EDGE_DISTANCE * units)].append(name)
+
+    results = []
+    points_a = counterclockwise(outline_a)
+    points_b = counterclockwise(outline_b)
+    if points_a == points_b:
+        results.append(("outline", True, f"identical, {len(points_a)} vertices"))
+    else:
+        drawn = " ".join(f"({microns(x, units)}, {microns(y, units)})" for x, y in points_b)
+        results.append(("outline", False, f"{other} outline {drawn} is not REV_A's"))
+
+    extra = sorted(set(pins_b) - set(pins_a))
+    missing = sorted(set(pins_a) - set(pins_b))
+    if extra or missing:
+        problems = [f"{name} missing from {other}" for name in missing]
+        problems += [f"{name} missing from REV_A" for name in extra]
+        results.append(("pin_names", False, f"{len(problems)} pins in one file only: {listing(problems)}"))
+    else:
+        results.append(("pin_names", True, f"{len(pins_a)} pins in both files"))
+
+    for name in ("south", "west", "north", "notch_south", "notch_west"):
+        if classes.get(name):
+            results.append((f"{name}_pins",) + compare_identical(classes[name], pins_a, pins_b, units, other))
+        else:
+            results.append((f"{name}_pins", False, "REV_A has no pin on this edge"))
+    for name in ("east", "notch_north", "notch_east", "interior"):
+        if classes.get(name):
+            results.append((f"{name}_pins",) + compare_identical(classes[name], pins_a, pins_b, units, other))
+    if supply:
+        results.append(("supply_pins",) + compare_identical(supply, pins_a, pins_b, units, other))
+    else:
+        results.append(("supply_pins", False, "REV_A has no supply pin"))
+
+    alike = sum(1 for name in pins_a if name in pins_b and pins_a[name] == pins_b[name])
+    results.append(("all_pins", alike == len(pins_a) == len(pins_b),
+                    f"{alike} of {len(pins_a)} pins of REV_A identical in {other}, which has {len(pins_b)}"))
+    results.append(("macros",) + compare_macros(components_a, components_b, units, other))
+    return results
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: compare_pins.py REV_A.def REV_B.def", file=sys.stderr)
+    arguments = sys.argv[1:]
+    identical = arguments[:1] == ["--identical"]
+    if identical:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        print("usage: compare_pins.py [--identical] REV_A.def REV_B.def", file=sys.stderr)
         return 1
     try:
-        results = compare(sys.argv[1], sys.argv[2])
+        results = (compare_same_outline if identical else compare)(*arguments)
     except (ParseError, OSError) as error:
         print(f"FAIL parse {error}")
         return 1
