@@ -1197,6 +1197,118 @@ the die area, and ``nets_rerouted`` recorded. ``make eco3_paths`` times the new 
 ``csr_irq``, ``csr_rdata`` and the request handshake before and after, and fails if the handshake loses more than
 0.5 ps or a new path has negative slack.
 
+1.25 GHz grade
+==============
+
+The grade is revision A implemented again from synthesis for a core period of 800 ps, with the function of release
+1.3 and revision A's outline, notch and pins. The RTL is the frozen RTL with the patches of ECO 1 and ECO 3,
+synthesized whole, so ECO 3's logic is ordinary logic here and no spare is used. The grade has its own constraints
+(``constraints/iommu_fast_func.sdc`` and ``iommu_fast_synth.sdc``, shift mode as released), layout settings
+(``flow/settings_fast.tcl``, read after the release's), make targets (``fast/fast.mk``) and sign-off configuration
+(``signoff/iommu_fast.toml``). Revision B is not offered at this grade.
+
+Budgets
+-------
+
+The neighbours' budgets scale with the period by 800/851, to the picosecond. Uncertainty (25 ps setup, 8 ps hold),
+derates and corners are those of release 1.0. The table below gives the budgets of the grade beside the release's.
+
+=================================  ==================  ==================
+Budget                             851 ps              800 ps
+=================================  ==================  ==================
+Core period, control period        851, 1,702          800, 1,600
+Request inputs and ``req_ready``   340                 320
+Response ports                     300                 282
+AXI4 read port                     465                 437
+AXI4-Lite port (control clock)     850                 799
+Other ports (clock enable, scan)   300                 282
+Reset inputs (``set_max_delay``)   851                 800
+Handshake inside the block         146                 135
+=================================  ==================  ==================
+
+The handshake's budget inside the block is the period less both port budgets and the setup uncertainty,
+800 - 320 - 320 - 25 = 135 ps. Release 1.3 spends 142 ps there, and the hit latency is already 6 cycles, so no
+stage can be added in front of it. Every register-to-register path loses 51 ps against release 1.3. S3, whose
+estimate in the table of the S3 section assumed each context array under its bank, is counted as a class of its
+own.
+
+First run
+---------
+
+The 1.3 RTL was synthesized at 800 ps and taken through revision A's flow unchanged (r34). Sign-off's slack check of
+the routed first run failed only the handshake, by 20.2 ps on four endpoints; S3, the crossings, the walkers and
+the miss handler met 800 ps. In the layout tool's timing at global routing the classes stood at -66.2 ps
+(handshake), -23.5 ps (walkers and miss handler), -15.5 ps (S3), -2.3 ps (request inputs) and -0.8 ps (other),
+and the handshake's gates stood 60 um east of their pins.
+
+Fixes
+-----
+
+Each fix went to the cause, in the order of the architecture plan. No sizing, Vt, clock or RTL change was needed.
+
+==================================  ===========================================================  ==================
+Fix                                 Reason                                                       Run
+==================================  ===========================================================  ==================
+Handshake region on the pins        The gates followed the bank arbiter 60 um east; an           r35
+                                    inclusive region (x 145 to 164 um, y 1.08 to 14 um) holds
+                                    the 64 cells that the request cones share
+Strip freed                         Revision B is not cut from the grade, so the region can      r35
+                                    sit on the pins: 204 ps inside the block became 118.5 ps
+Request outputs held from hold      Hold repair once made a delay cell of an output buffer       r35
+repair                              (115 ps on ``req_ready[0]``)
+Pins from revision A                The pin placer moved 613 of 907 pins for the new netlist     r36
+Spares after placement              Fixed before placement they lengthened the wiring 4% and     r36
+                                    cost 110 ps at global routing
+Routed hold repair                  Sign-off read -1.4 ps of hold at a macro input after the     r36
+                                    last spare moves
+==================================  ===========================================================  ==================
+
+The handshake met its budget with 14.5 ps to spare at sign-off (``req_page[36]`` to ``req_ready[0]``). The
+request inputs keep their pins, their port buffers stand within 6 um of them, and the gates stand at x 160 to
+163 um, 2 to 13 um from the pins.
+
+Spare groups
+------------
+
+The grade keeps release 1.2's groups, their twelve cells and their reach rules, but places them in its own flow.
+``flow/spares.tcl`` puts them into free sites after placement and before the tree: in the way channels, walked
+along each stretch so that no gap exceeds 30 um (26 um where room allows), and on the 20 um grid elsewhere. Each
+flop takes the clock of its nearest register, and each control register marks the spare flop nearest to it for
+the control clock, so the tree builds a leaf among registers for every flop. The flops go into the scan chains by
+detour cost, which keeps the chains within one flop of each other. Grid points with no register within 25 um get
+no group, because a flop there got a clock leaf of its own. The rows that a channel group holds are blocked against
+hold repair until the routed ECO, and ``flow/spare_keepouts.tcl`` moves a group that the handshake, the credit
+counters or a macro-input hold buffer comes within reach of after the last hold repair. The grade holds 86 groups,
+8 of them with a control clock flop.
+
+Area and utilization
+--------------------
+
+The outline binds and utilization is a result. The floorplan check reads the grade against the L-shaped core of
+66,581 um\ :sup:`2` with revision B's 64.00% as the working ceiling. The placed content of the record layout (r37)
+is given below with that of release 1.0's revision A, both counted by ``scripts/path_classes.tcl`` and the floorplan
+check.
+
+=========================  ==================  ==================
+Item (um\ :sup:`2`)        Revision A, 1.0     Grade
+=========================  ==================  ==================
+Logic cells                14,091.5            14,132.6
+Tap cells                  324.1               324.1
+Macros                     24,051.7            24,051.7
+Spares                     0 (91.2 in 1.2)     94.0
+Placed content             38,467.3            38,602.4
+Utilization, placed        57.78%              57.98%
+Routed content             39,307              39,290
+Utilization, routed        59.0%               59.0%
+=========================  ==================  ==================
+
+Power and drop
+--------------
+
+The early drop analysis reads the grade's macro powers, 2.66 mW for each 256x64 array and 0.43 mW for each 64x28
+array (91.3 mW for the 36 macros), and the cells' power at 800 ps. The grid and the bumps are release 1.0's; the
+drop of the routed grade is 2.28% on VDD and 1.76% on VSS against 3%, so the grid was not strengthened.
+
 Deviations from the architecture plan
 =====================================
 
@@ -1263,6 +1375,23 @@ ECO 3 proof                      The spliced and routed netlists against the    
                                  patched synthesis, and the synthesis against   registers within its budget.
                                  the patched RTL
 Bench of release 1.3             ``ctx_irq`` replaces ``+test=random +seed=9``  Sign-off's design check takes twelve runs.
+ECO 3 wiring                     The router rerouted 21 neighbour nets beside   A metal-only change may rewire any net on the
+                                 the 94 whose pins changed (every other net     metal layers, and sign-off retimed every net
+                                 keeps its wires in the architecture plan,      at every corner (r32).
+                                 section 13)
+Strip of the 1.25 GHz grade      Holds logic, and the handshake's region sits   Revision B is not cut from the grade; the
+                                 on the request pins (kept for revision B's     region took 204 ps inside the block down to
+                                 cut in the architecture plan, section 7)       118.5 ps (r35).
+Pins of the 1.25 GHz grade       Placed from revision A's pin table             The pin placer moved 613 of 907 pins for the
+                                                                                grade's netlist (r36).
+Spare groups of the 1.25 GHz     86, placed after placement; grid points with   Fixed before placement they lengthened the
+grade                            no register within 25 um get none (a group     wiring 4%; a flop with no register near got a
+                                 at every grid point in the architecture        clock leaf of its own (r36).
+                                 plan, section 12)
+Spare flop clocks of the         The clock of the nearest register, and the     The tree then builds a leaf among registers
+1.25 GHz grade                   control clock where a control register marks   for each flop. In shift mode both clocks pass
+                                 the flop; a control flop may stand between     the open gate, and hold is repaired on the
+                                 core flops in a chain                          links.
 ===============================  =============================================  ===============================================
 
 The first five rows answer findings R14 to R18 of the Karonga-IOMMU design review, which lists each case with its

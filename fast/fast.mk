@@ -54,6 +54,13 @@ FAST_STAGES = synth floorplan place cts route gds picture
 $(addprefix fast_,$(FAST_STAGES)): fast_%: fast_sources
 	$(FAST_MAKE) $*
 
+# CI takes the grade through its routed hold repair, with the routed check
+# and the proof on that database.
+.PHONY: fast_ci
+fast_ci: fast_sources
+	$(FAST_MAKE) $(FAST_DIR)/5_4_eco.odb
+	$(MAKE) --no-print-directory fast_check_flow fast_equivalence FAST_FINAL=$(FAST_DIR)/5_4_eco.odb
+
 # ------------------------------------------------------------------------------
 # Failing endpoints by class and the handshake path
 # ------------------------------------------------------------------------------
