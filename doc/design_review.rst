@@ -14,8 +14,9 @@ revision B section of the plan against the requirements alone. R26 to R37 come f
 the plan, against the requirements and the changed interface specification alone. S1 to S5 come from a review of
 the ECO 2 section of the plan (spare cells, paid for by area recovery) against the requirements and the released
 design alone. T1 to T3 come from a review of the ECO 3 section of the plan (a context-write interrupt made in metal
-only) against the requirements, the changed interface specification and the released netlist. Each fix is part of
-the Karonga-IOMMU design plan.
+only) against the requirements, the changed interface specification and the released netlist. V1 to V4 come from a
+review of the plan's section on the 1.25 GHz grade of revision A and its limits, against the requirements and the
+released design alone. Each fix is part of the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
 covers the finding. Section 2 gives the state of each finding in the design as built. The findings are listed in the
@@ -239,6 +240,26 @@ T3     An xp33 spare reaches the slew   serious   No xp33 net longer than 40 um;
        while the change spans 120 um              on spare ``BUFx2`` repeaters,       which fails a net over the limit;
        or more.                                   counted apart from any hold fix.    sign-off's electrical check at the
                                                                                       slow corner; the path table.
+V1     The grade cannot meet 58%        serious   58% fixed revision A's outline at   The floorplan check on the grade's
+       utilization in revision A's                RTL freeze; the grade keeps the     placed and routed databases
+       outline: release 1.0's content             outline, which binds, and its       against the outline at 64%; the
+       with the spares leaves 59 um2,             utilization is a result, routed     area table of the first run and of
+       and the 1.3 RTL adds about                 without overflow with revision B's  the record layout (r34, r37).
+       1,000 cells.                               64.00% as the ceiling.
+V2     Spares placed before the tree    moderate  Spare flops are sinks that the      The spare check on the grade's
+       cannot be held to keep-outs                tree is built for; channel rows of  routed database; the clock slew
+       that depend on cells added                 the groups are blocked against      trace at each corner (r36, r37).
+       after it (hold buffers, the                hold repair, and a step after the
+       handshake's late moves).                   last hold repair moves a group
+                                                  that breaks a keep-out.
+V3     S3's margin at 800 ps counted    moderate  S3 is a class of its own in the     The first run's count by class,
+       the uncertainty twice and                  first run's count, read from        with S3's worst path (r34).
+       used a superseded floorplan.               sign-off, with the SRAM clock
+                                                  advance and the array placement as
+                                                  its fixes.
+V4     The early drop analysis would    minor     The analysis reads the grade's      The grade's early drop run reports
+       run with release 1.0's macro               macro powers (2.66 and 0.43 mW).    91.3 mW for the 36 macros (r37).
+       powers.
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built
@@ -329,4 +350,12 @@ T2     The dry run finds all 32 taps on both 1.2 databases and stops on a rename
        the copy found by its structure, and the proofs with ``test_mode`` free pass (r30).
 T3     The longest net of an xp33 spare is 28.0 um routed; four spare ``BUFx2`` carry 122 to 160 um; no
        hold fix was needed; sign-off's electrical check passes at every corner (r30, r32).
+V1     The grade places 57.98% and routes 59.0% of the L-shaped core, against 57.78% and 59.0% for
+       release 1.0. Global routing left 7 gcell edges at or one track over their adjusted capacity
+       (release 1.0: 80), and detailed routing ended with no violation (r37).
+V2     86 groups; every spare item passes on the routed grade, with no spare within 10 um of a handshake or
+       credit cell and none in a channel row with a hold buffer; clock slew 52.0 ps at typical (r36, r37).
+V3     Sign-off met every internal path of the first run, S3 included; only the handshake failed (r34).
+       No SRAM clock advance or array move was needed.
+V4     The grade's early drop reads 91.3 mW for the macros and 2.28% (VDD) and 1.76% (VSS) of drop (r37).
 =====  =================================================================================================

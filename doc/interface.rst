@@ -14,9 +14,28 @@ registers.
 Clocks and modes
 ================
 
-All ports except the control port are synchronous to the rising edge of ``clk`` (851 ps). The control port is
-synchronous to the control clock, which the block derives from ``clk`` at half its rate (1,702 ps). The host bridge's
-clock controller tells the block the phase of that clock through ``ctl_clk_en``.
+All ports except the control port are synchronous to the rising edge of ``clk``. The control port is synchronous to
+the control clock, which the block derives from ``clk`` at half its rate. The host bridge's clock controller tells the
+block the phase of that clock through ``ctl_clk_en``. The block comes in two speed grades, which share ports,
+function and behaviour at the ports, and differ only in their periods and the budgets of the ports.
+
+=============================  ==================  ==================
+Period (ps)                    Release grade       1.25 GHz grade
+=============================  ==================  ==================
+``clk``                        851                 800
+Control clock                  1,702               1,600
+Request ports, input delay     340                 320
+``req_ready``, output delay    340                 320
+Response ports                 300                 282
+Memory read port               465                 437
+Control port (control clock)   850                 799
+``ctl_clk_en``, scan           300                 282
+Reset assertion to the block   851                 800
+=============================  ==================  ==================
+
+The table gives each clock's period and, for the ports, the share of the period that the block's neighbours take
+outside it, as input and output delays from the mean clock arrival at the block's registers. The hit latency, the
+rehash turnaround and the throughput in cycles are the same in both grades.
 
 ``ctl_clk_en`` must be high in every core cycle that begins on a rising edge of the control clock, and low in every
 other core cycle. The AXI4-Lite master must be clocked by a control clock whose rising edges coincide with those core
@@ -334,9 +353,11 @@ Version  Release   Fields that earlier versions lack
 =======  ========  ===========================================================================================
 0x01     1.0       (first version)
 0x02     1.1, 1.2  ``FAULT_INFO[4]`` (access type)
-0x03     1.3       ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` (context write done); in 0x01 and 0x02 both read 0
+0x03     1.3, 1.4  ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` (context write done); in 0x01 and 0x02 both read 0
                    and a write to them has no effect, and software polls ``STATUS[2]`` instead
 =======  ========  ===========================================================================================
+
+The 1.25 GHz grade of release 1.4 has the register set of version 0x03; ``ID`` does not tell the grades apart.
 
 Invalidation and context writes
 ===============================
