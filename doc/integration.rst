@@ -528,8 +528,11 @@ Timing model accuracy
 The routed block is timed from its netlist and SPEF under the functional constraints as sign-off reads them. The
 model is timed in a wrapper with the same clock, uncertainty, drivers, loads and budgets, used as section 10.2 asks.
 Every port is compared at each edge and check, and the error is the model's slack less the block's, positive where
-the model is optimistic. ``scripts/port_table.py`` fails on any optimistic arc. The errors of revision A with ECO 1
-over its ports, from the views of r27, are given in the following table, and revision B's agree within 1 ps.
+the model is optimistic. Paths launched at ``rst_n`` and ``ctl_rst_n`` are left out of these slacks on both sides.
+The delay from each reset to every output that it reaches is compared separately, the block's path against the
+model's arc under the reset's maximum delay. ``scripts/port_table.py`` fails on any optimistic arc. The errors of
+revision A with ECO 1 over its ports, from the views of r27, are given in the following table, and revision B's agree
+within 1 ps.
 
 ===================  =====  ================  ================  ================
 Interface            Check  SS (ps)           TT (ps)           FF (ps)

@@ -269,3 +269,52 @@ fast_compare_pins_case:
 	  || { echo "compare_pins failed for another reason"; exit 1; }
 	@rm -f $(FAST_PINS_DIR)/moved_pin.def
 	@echo "compare_pins --identical rejects tests/cases/moved_pin.py"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The release's recipe in this make, so that no stage of the grade's layout is
+# ever remade. The views' scripts take the grade's period and port budgets and
+# check them against its SDC. The functional SDC is read as copied into the
+# views, so that its written form keeps the released name.
+FAST_PERIOD    ?= 800
+FAST_BUDGETS   ?= req_in 320 req_ready 320 rsp_in 282 rsp_out 282 mem_in 437 mem_out 437 csr_in 799 csr_out 799 \
+                  ctl_clk_en 282
+FAST_CASE_DIR   = $(FAST_DIR)/views_case
+
+.PHONY: fast_views
+fast_views: THREADS = $(VIEW_THREADS)
+fast_views: FUNC_SDC = $(FAST_FUNC_SDC)
+fast_views: VIEW_FUNC_SDC = $(FAST_DIR)/views/iommu_func.sdc
+fast_views: export FLOW_GRADE = fast
+fast_views: export VIEW_PERIOD = $(FAST_PERIOD)
+fast_views: export PORT_BUDGETS = $(FAST_BUDGETS)
+fast_views: $(FAST_DIR)/6_final.gds
+	$(call build_views,$(FAST_DIR),"A at 1.25 GHz",308 240,fast_views)
+
+# The model and the port timing must refuse the released SDC under the grade's
+# period, and the port timing the released budgets under the grade's SDC.
+FAST_CASE_ENV  = VIEW_PERIOD=$(FAST_PERIOD) FLOW_GRADE=fast VIEW_DIR=$(abspath $(FAST_CASE_DIR))
+FAST_CASE_PORT = PORT_CORNER=FF PORT_SIDE=block $(STA) -no_init -no_splash -threads 1 -exit scripts/port_timing.tcl
+
+.PHONY: fast_views_case
+fast_views_case: THREADS = $(VIEW_THREADS)
+fast_views_case:
+	@test -f $(FAST_DIR)/views/iommu.spef || { echo "fast_views_case: run make fast_views first"; exit 1; }
+	@rm -rf $(FAST_CASE_DIR) && mkdir -p $(FAST_CASE_DIR)
+	@ln -s $(abspath $(FAST_DIR))/views/iommu.spef $(abspath $(FAST_DIR))/views/iommu.v $(FAST_CASE_DIR)/
+	grep -v '^set_driving_cell' constraints/iommu_func.sdc > $(FAST_CASE_DIR)/iommu_model.sdc
+	@if $(FAST_CASE_ENV) RESULTS_DIR=$(abspath $(FAST_DIR)) REPORTS_DIR=$(abspath $(FAST_CASE_DIR)) VIEW_STEP=model \
+	  VIEW_CORNER=FF MODEL_SDC=$(abspath $(FAST_CASE_DIR))/iommu_model.sdc \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/views.tcl > $(FAST_CASE_DIR)/model.log 2>&1; then \
+	  echo "views.tcl wrote a model from the released SDC at $(FAST_PERIOD) ps"; exit 1; fi
+	@grep -q 'gives clk a period of 851' $(FAST_CASE_DIR)/model.log
+	@if $(FAST_CASE_ENV) FUNC_SDC=$(abspath constraints/iommu_func.sdc) PORT_TABLE=$(abspath $(FAST_CASE_DIR))/period.tsv \
+	  $(FAST_CASE_PORT) > $(FAST_CASE_DIR)/port_period.log 2>&1; then \
+	  echo "port_timing.tcl accepted the released SDC at $(FAST_PERIOD) ps"; exit 1; fi
+	@grep -q 'gives clk a period of 851' $(FAST_CASE_DIR)/port_period.log
+	@if $(FAST_CASE_ENV) FUNC_SDC=$(abspath $(FAST_FUNC_SDC)) PORT_TABLE=$(abspath $(FAST_CASE_DIR))/budget.tsv \
+	  $(FAST_CASE_PORT) > $(FAST_CASE_DIR)/port_budget.log 2>&1; then \
+	  echo "port_timing.tcl accepted the released budgets under $(FAST_FUNC_SDC)"; exit 1; fi
+	@grep -q 'port_timing.tcl: the budget of' $(FAST_CASE_DIR)/port_budget.log
+	@echo "views.tcl and port_timing.tcl refuse the released period and budgets for the 1.25 GHz grade"

@@ -18,3 +18,10 @@ set pin_table      [file join [file dirname [info script]] .. fast pins_revision
 # The 83 groups of release 1.2 stand from the floorplan on, so the clock tree
 # is built for their flops and hold repair keeps out of their channel rows.
 set spare_groups   1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# With the release's guard band of 1.5 ps the grade's models read output
+# hold up to 0.63 ps optimistic against the routed block.
+set view_guard     3.0

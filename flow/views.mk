@@ -14,6 +14,7 @@ VIEW_THREADS   ?= 4
 STA            ?= sta
 VIEWS_A_DIR    ?= $(ECO3_A_DIR)
 VIEWS_B_DIR    ?= $(ECO3_B_DIR)
+VIEW_FUNC_SDC  ?= $(FUNC_SDC)
 
 .PHONY: views views_a views_b port_table_case read_views_case
 
@@ -27,7 +28,9 @@ views_a: $(VIEWS_A_DIR)/6_final.gds
 views_b: $(VIEWS_B_DIR)/6_final.gds
 	$(call build_views,$(VIEWS_B_DIR),B,308 219)
 
-# $(call build_views,FOLDER,REVISION,OUTLINE)
+# $(call build_views,FOLDER,REVISION,OUTLINE,TARGET): TARGET names the make
+# target in the port table's first line, views if left out. VIEW_FUNC_SDC is
+# the functional SDC that the written constraints take their name from.
 define build_views
 	@rm -rf $(1)/views && mkdir -p $(1)/views/logs
 	cp $(1)/6_final.gds $(1)/views/iommu.gds
@@ -37,7 +40,7 @@ define build_views
 	for corner in $(VIEW_CORNERS); do ln -f $(1)/views/iommu.spef $(1)/views/iommu_$$corner.spef; done
 	cp $(FUNC_SDC) $(1)/views/iommu_func.sdc
 	cp $(SHIFT_SDC) $(1)/views/iommu_shift.sdc
-	$(call view_step,$(1),constraints,VIEW_SDC=$(abspath $(FUNC_SDC)),constraints_func)
+	$(call view_step,$(1),constraints,VIEW_SDC=$(abspath $(VIEW_FUNC_SDC)),constraints_func)
 	$(call view_step,$(1),constraints,VIEW_SDC=$(abspath $(SHIFT_SDC)),constraints_shift)
 	@# The model's constraints are the functional ones less the drivers
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/views/iommu_model.sdc
@@ -45,7 +48,7 @@ define build_views
 	  echo "views: the drivers were not taken out of $(FUNC_SDC)"; exit 1; fi
 	for corner in $(VIEW_CORNERS); do \
 	  $(MAKE) --no-print-directory view_model VIEW_FOLDER=$(1) VIEW_CORNER=$$corner || exit 1; done
-	$(call port_timing,$(1),$(2))
+	$(call port_timing,$(1),$(2),$(4))
 	$(call read_views,$(1)/views,$(3),$(1)/views/logs/read_views.log)
 	@ls -l $(1)/views
 endef
@@ -87,7 +90,7 @@ define port_timing
 	for corner in $(VIEW_CORNERS); do wait -n || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -5 $(1)/views/logs/port_*.log; exit 1; fi
 	cat $(foreach corner,$(VIEW_CORNERS),$(1)/views/port_timing_$(corner).tsv) > $(1)/views/port_timing.tsv
-	$(PYTHON) scripts/port_table.py --revision $(2) --corners "$(VIEW_CORNERS)" $(1)/views/port_timing.tsv \
+	$(PYTHON) scripts/port_table.py --revision $(2) --corners "$(VIEW_CORNERS)"$(if $(3), --target $(3)) $(1)/views/port_timing.tsv \
 	  > $(1)/views/port_timing.rst || { cat $(1)/views/port_timing.rst; exit 1; }
 	@cat $(1)/views/port_timing.rst
 endef
@@ -108,8 +111,8 @@ read_views_case:
 	@grep -q '^FAIL abstract_netlist_pins' $(READ_CASE_DIR)/read_views.log
 	@echo "read_views.tcl rejects tests/cases/bad_abstract.sed"
 
-# The table must refuse a run that lost a row, one with an unparsed slack and
-# a model more optimistic than the block.
+# The table must refuse a run that lost a row, one with an unparsed slack, a
+# model more optimistic than the block and a reset arc faster than its path.
 port_table_case:
 	@if $(PYTHON) scripts/port_table.py --revision A --corners "SS TT FF" tests/cases/bad_port_timing.tsv \
 	  > /dev/null 2> build/port_table_case.log; then \
@@ -117,4 +120,7 @@ port_table_case:
 	@grep -q 'missing' build/port_table_case.log && grep -q 'unparsed' build/port_table_case.log
 	@grep -q 'ctl_clk_en hold: 1 of 1 arcs optimistic' build/port_table_case.log
 	@grep -q 'ctl_clk_en hold: worst path +7.5 ps optimistic' build/port_table_case.log
+	@grep -q 'missing reset rows of TT' build/port_table_case.log
+	@grep -q 'rst_n to rsp_valid\[3\]: reset arc +5.44 ps optimistic' build/port_table_case.log
+	@grep -q 'ctl_rst_n to csr_irq: the model has an arc where the block has no path' build/port_table_case.log
 	@echo "port_table.py rejects tests/cases/bad_port_timing.tsv"

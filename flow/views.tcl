@@ -71,6 +71,11 @@ if {$view_step eq "physical"} {
   # One corner a session, from constraints without the driving cells: the
   # driver would be counted into every arc, and the chip gives its own.
   view_constraints [flow_env MODEL_SDC]
+  set period [get_property [get_clocks clk] period]
+  set view_period [flow_env VIEW_PERIOD 851]
+  if {abs($period - $view_period) > 0.01} {
+    error "views.tcl: [flow_env MODEL_SDC] gives clk a period of $period ps, VIEW_PERIOD is $view_period ps"
+  }
 
   # The chip's driver sees a model pin as the whole port net lumped into one
   # capacitance, and the model then adds that wire's delay behind the pin
@@ -90,7 +95,6 @@ if {$view_step eq "physical"} {
   # an ideal edge without uncertainty, where the margin of each check is the
   # first entry of its table. The resets are bounded by a maximum delay, not
   # by a check, and keep the writer's values.
-  set period [get_property [get_clocks clk] period]
   set data_inputs {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni {clk rst_n ctl_rst_n}} { lappend data_inputs $port }
@@ -116,10 +120,10 @@ if {$view_step eq "physical"} {
   # ----------------------------------------------------------------------------
   # A check table short of its margin is raised by the difference. Table
   # lookups and the lumped port nets still leave the model up to 0.92 ps
-  # optimistic, so every check grows by a guard band of 1.5 ps and every delay
-  # arc moves outwards by it. The writer gives each delay arc as a pair, the
-  # early one marked by sdf_cond.
-  set guard 1.5
+  # optimistic, so every check grows by a guard band (view_guard, 1.5 ps) and
+  # every delay arc moves outwards by it. The writer gives each delay arc as a
+  # pair, the early one marked by sdf_cond.
+  set guard $view_guard
   set ideal_templates {scalar}
   set template ""
   set raised 0

@@ -6,12 +6,16 @@
 
 Every interface, check and corner must have one worst-path row from the routed
 block and one from the model, with numbers, and every port that the block
-times must have a slack at each edge and check from both; otherwise the table
-is not written. The model must not be optimistic: a model slack above the
-block's, on any worst path or any port, fails the run after the table.
+times must have a slack at each edge and check from both. Every output that a
+reset reaches in the block must have a delay from both, and the block must
+have reset rows at every corner. Otherwise the table is not written. The model
+must not be optimistic: a model slack above the block's, on any worst path or
+any port, or a reset arc faster than the block's path, fails the run after the
+table.
 """
 import argparse
 import math
+import re
 import sys
 
 INTERFACES = ["req_in", "req_ready", "rsp_in", "rsp_out", "mem_in", "mem_out", "csr_in", "csr_out", "ctl_clk_en"]
@@ -23,6 +27,7 @@ LABELS = {
 CHECKS = ["setup", "hold"]
 EDGES = ["rise", "fall"]
 SIDES = ["block", "model"]
+RESETS = ["rst_n", "ctl_rst_n"]
 
 
 def number(text):
@@ -32,14 +37,28 @@ def number(text):
     return value
 
 
+def port_order(port):
+    return [int(text) if text.isdigit() else text for text in re.split(r"(\d+)", port)]
+
+
 def read_rows(path, problems):
-    """Worst-path rows (8 fields) and port rows (7 fields)."""
+    """Worst-path rows (8 fields), port rows (7 fields) and reset rows (6 fields)."""
     paths = {}
     ports = {}
+    resets = {}
     for line_number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         where = "line %d" % line_number
         try:
+            if len(fields) == 6:
+                corner, side, kind, reset, delay, port = fields
+                if kind != "reset" or reset not in RESETS or side not in SIDES:
+                    problems.append("%s: unparsed names in %r" % (where, line.strip()))
+                elif (corner, side, reset, port) in resets:
+                    problems.append("%s: %s %s %s %s repeated" % (where, corner, side, reset, port))
+                else:
+                    resets[(corner, side, reset, port)] = number(delay)
+                continue
             if len(fields) == 8:
                 corner, side, interface, check, slack, arrival, required, port = fields
                 key = (corner, side, interface, check)
@@ -62,7 +81,7 @@ def read_rows(path, problems):
             problems.append("%s: %s repeated" % (where, " ".join(key)))
         else:
             table[key] = value
-    return paths, ports
+    return paths, ports, resets
 
 
 def port_errors(corners, ports, problems):
@@ -89,6 +108,27 @@ def port_errors(corners, ports, problems):
     return errors
 
 
+def reset_errors(corners, resets, problems):
+    """[(corner, reset, port, block delay, model delay)] over the outputs that a reset reaches in the block."""
+    errors = []
+    for corner in corners:
+        if not any(key[:2] == (corner, "block") for key in resets):
+            problems.append("missing reset rows of %s" % corner)
+    for (corner, side, reset, port), block in resets.items():
+        if side != "block" or corner not in corners:
+            continue
+        model = resets.get((corner, "model", reset, port))
+        if model is None:
+            problems.append("%s %s to %s: the model has no arc where the block has a path" % (corner, reset, port))
+        else:
+            errors.append((corner, reset, port, block, model))
+    for (corner, side, reset, port) in resets:
+        if side == "model" and corner in corners and (corner, "block", reset, port) not in resets:
+            problems.append("%s %s to %s: the model has an arc where the block has no path" % (corner, reset, port))
+    errors.sort(key=lambda row: (RESETS.index(row[1]), port_order(row[2]), corners.index(row[0])))
+    return errors
+
+
 def print_table(header, rows):
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -105,11 +145,12 @@ def main():
     parser.add_argument("table", help="rows of scripts/port_timing.tcl")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--corners", required=True, help="corners, separated by spaces")
+    parser.add_argument("--target", default="views", help="make target that ran the port timing")
     options = parser.parse_args()
     corners = options.corners.split()
 
     problems = []
-    paths, ports = read_rows(options.table, problems)
+    paths, ports, resets = read_rows(options.table, problems)
     for corner in corners:
         for interface in INTERFACES:
             for check in CHECKS:
@@ -119,6 +160,7 @@ def main():
                     if not any(key[:4] == (corner, side, interface, check) for key in ports):
                         problems.append("missing port rows of %s %s %s %s" % (corner, side, interface, check))
     errors = port_errors(corners, ports, problems)
+    reset_rows = reset_errors(corners, resets, problems)
 
     # Error is the model's slack less the block's: positive is optimistic
     optimistic = []
@@ -133,12 +175,15 @@ def main():
         if side == "model" and block and model[0] > block[0]:
             optimistic.append("%s %s %s: worst path %+.1f ps optimistic" % (corner, interface, check,
                                                                           model[0] - block[0]))
+    for corner, reset, port, block, model in reset_rows:
+        if model < block:
+            optimistic.append("%s %s to %s: reset arc %+.2f ps optimistic" % (corner, reset, port, block - model))
     if problems:
         for problem in problems + optimistic:
             print("port_table: " + problem, file=sys.stderr)
         sys.exit(1)
 
-    print(".. Written by scripts/port_table.py from the port timing of make views")
+    print(".. Written by scripts/port_table.py from the port timing of make %s" % options.target)
     print()
     print("Revision %s, worst port path of each interface and check (ps). Arrival and required times of the block "
           "are at its registers, those of the model at its pins. Error is the model's slack less the block's, "
@@ -179,6 +224,18 @@ def main():
     print()
     for check in CHECKS:
         print("Error of every %s arc: %+.2f to %+.2f ps." % (check, worst[check][0], worst[check][1]))
+    print()
+
+    print("Revision %s, delay from each reset to every output that it reaches (ps). The block's path and the model's "
+          "arc are timed under the reset's maximum delay and are left out of the slacks above. Error is the block's "
+          "delay less the model's, positive where the model is optimistic." % options.revision)
+    print()
+    rows = [(reset, port, corner, "%.2f" % block, "%.2f" % model, "%+.2f" % (block - model))
+            for corner, reset, port, block, model in reset_rows]
+    print_table(("Reset", "Output", "Corner", "Block delay", "Model delay", "Error"), rows)
+    print()
+    errors = [block - model for corner, reset, port, block, model in reset_rows]
+    print("Error of every reset arc: %+.2f to %+.2f ps." % (max(errors), min(errors)))
     if optimistic:
         for problem in optimistic:
             print("port_table: " + problem, file=sys.stderr)

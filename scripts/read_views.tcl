@@ -2,16 +2,19 @@
 # read_views.tcl : abstract and timing models read as a chip would
 # ==============================================================================
 # Run in OpenROAD with VIEW_DIR holding one revision's views, VIEW_OUTLINE its
-# outline size in microns and PLATFORM_DIR the kit's platform. The block is
-# placed in an empty chip as a hard macro, linked to each corner's model, and
-# its abstract, model and netlist are held against one another.
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { error "read_views.tcl: $name is not set" }
-  return $::env($name)
+# outline size in microns, PLATFORM_DIR the kit's platform and VIEW_PERIOD the
+# core period in ps, by default the released one. The block is placed in an
+# empty chip as a hard macro, linked to each corner's model, and its abstract,
+# model and netlist are held against one another.
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { error "read_views.tcl: $name is not set" }
+  return $default
 }
 set view_dir     [setting VIEW_DIR]
 set platform_dir [setting PLATFORM_DIR]
 lassign [setting VIEW_OUTLINE] outline_width outline_height
+set view_period  [setting VIEW_PERIOD 851]
 set failures 0
 
 proc verdict {ok name detail} {
@@ -95,7 +98,7 @@ verdict [expr {abs([lindex $placed 0] - 20) < 1e-3 && abs([lindex $placed 1] - 2
   "placed at 20 20, outline $placed"
 
 # Timing through the models, one corner at a time
-create_clock -name clk -period 851 [get_ports clk]
+create_clock -name clk -period $view_period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
