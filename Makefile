@@ -42,8 +42,8 @@ help:
 	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
 	@echo "                 sign-off and equivalence, revision B with the pin comparison, ECO 1 on revision A with its"
 	@echo "                 clock case, ECO 2 on revision A with its routed, floorplan and spare checks and equivalence,"
-	@echo "                 ECO 3 on revision A with its equivalence and spare checks, and the rebuilt DEFs against the"
-	@echo "                 signed-off ones"
+	@echo "                 ECO 3 on revision A with its equivalence and spare checks, the 1.25 GHz grade to its routed"
+	@echo "                 hold repair with its routed check and proof, and the rebuilt DEFs against the signed-off ones"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
@@ -59,9 +59,11 @@ help:
 	@echo "                 output, on release 1.0's and on the patched RTL (outside CI)"
 	@echo "make views       hand-off views of both revisions with ECO 3, their port timing against the routed blocks and"
 	@echo "                 a reading in OpenROAD"
-	@echo "make signoff     release 1.3 from a clean build folder, with 1.0, 1.1 and 1.2 rebuilt and checked against"
-	@echo "                 their recorded DEFs, the whole sign-off of both revisions, the own checks and the views"
-	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2 1.3\" for all)"
+	@echo "make fast_gds | fast_checks | fast_views | fast_classes    release 1.4: the 1.25 GHz grade of revision A"
+	@echo "                 from synthesis to GDS, its own checks and cases, its views, its failing endpoints by class"
+	@echo "make signoff     release 1.4 from a clean build folder, with 1.0 to 1.3 rebuilt and every final DEF checked"
+	@echo "                 against the recorded ones, the grade's whole sign-off, own checks and views"
+	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2 1.3 1.4\" for all)"
 
 # Function checks need only the sources
 function:

@@ -15,7 +15,9 @@ move north with its edge. Revision A passed the whole sign-off in run r21 and re
 of runs r17 and r20, and both passed again at the release bars in the release run r24 (release 1.0, commit fbf5320).
 Release 1.1 delivers both revisions with ECO 1, which adds the access type to the fault record and changes nothing
 at the pins (section 12). Release 1.2 adds ECO 2, groups of spare cells for fixes in metal only, and changes
-nothing at the pins either (sections 13 and 14).
+nothing at the pins either (sections 13 and 14). Release 1.3 adds ECO 3, an interrupt for a completed context write,
+in metal only (section 15). Release 1.4 adds a 1.25 GHz grade of revision A with the same outline and pins
+(section 16).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
 Karonga-IOMMU design plan, whose section 12 describes revision B, section 13 ECO 1 and section 14 ECO 2. Both
@@ -739,3 +741,100 @@ the nearest register of their leaf. A fix that uses these two flops keeps their 
 it is. A fix must not add a clock sink to these two leaves: in the model of r31, one more ``SDFHx1`` with a 20 um
 stub reads 58 to 62 ps there, and 63 to 77 ps with a 40 um stub. ``make clock_slew`` lists the worst clock pins and
 their leaves of each layout of releases 1.2 and 1.3.
+
+The 1.25 GHz grade
+==================
+
+Release 1.4 adds a 1.25 GHz grade of revision A for the processor's faster part. It takes revision A's slot in the
+host bridge: the outline, the notch, the 905 signal pins and the supply straps and bumps are those of revision A, and
+its abstract is byte for byte revision A's (r37). Its function and registers are those of release 1.3, version 0x03,
+and ``ID`` does not tell the grades apart. It is a layout of its own, implemented again from synthesis, so its
+netlist, clock tree, spares and timing differ from revision A's. Revision B is not offered at this grade: the grade's
+logic fills the strip that revision B gives away, so no revision B can be cut from it.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 800 ps and the control clock at 1,600 ps, with the same divider, gate and phase rule as section
+2.2 describes. Uncertainty, derates and corners are as in release 1.0. The budgets at the boundary scale with the
+period and are given in the following table with the release grade's.
+
+===============================  =========  ================  ================
+Interface                        Clock      Release grade     1.25 GHz grade
+===============================  =========  ================  ================
+Request inputs, ``req_ready``    clk        340               320
+Response ports                   clk        300               282
+AXI4 read port                   clk        465               437
+AXI4-Lite port, ``csr_irq``      ctl_clk    850               799
+``ctl_clk_en``, scan ports       clk        300               282
+Reset inputs, assertion          (none)     851               800
+Every port in scan shift         clk        3,000             3,000
+===============================  =========  ================  ================
+
+The request handshake has 135 ps inside the block at this grade and uses 118.5 ps in the layout tool's timing; sign-off
+reads it with 14.5 ps to spare (r35, r37). The chip's partner logic of ``req_valid`` and ``req_ready`` must keep to
+320 ps on each side.
+
+Clock tree, power and spares
+----------------------------
+
+The grade's clock tree figures and static drop are given in the following table with revision A's of release 1.3.
+
+=======================================  =========================  =========================  ==========
+Figure                                   Revision A, 1.3            1.25 GHz grade (r37)       Limit
+=======================================  =========================  =========================  ==========
+Reference latency of ``clk``, late and   266.0, 230.3               302.2, 264.4
+early, slow corner (ps)
+Reference latency of ``ctl_clk``, late   270.1, 234.7               309.1, 271.7
+and early, slow corner (ps)
+Clock slew at register pins, typical     53.8                       52.0                       60
+corner (ps)
+Static drop, worst rail (sign-off)       2.65%                      2.96% (VDD)                3%
+Macro power (mW)                         85.8                       91.3
+=======================================  =========================  =========================  ==========
+
+The grade's reference latencies are about 36 ps longer than revision A's, so a chip that balances its partner
+registers to the block must use the grade's figures (section 10.2's table holds revision A's). The grid and the
+bumps are revision A's, and the drop counts the grade's macro powers of 2.66 and 0.43 mW. It leaves the chip
+0.04% (0.3 mV) on ``VDD`` within the block's 3%, against 0.35% for revision A, at the replacement array of bank 1.
+
+The grade holds 86 spare groups of the twelve cells of release 1.2, 8 of them with a control-clock flop, placed by
+its own flow before the clock tree (design plan, section on the 1.25 GHz grade). Their flops are clock sinks
+among registers and sit in the scan chains, which hold 1,193 flops each. A metal-only fix on the grade uses these
+groups as on revision A, with the grade's own spare report.
+
+Views and models
+----------------
+
+``make fast_views`` writes the grade's views into ``build/iommu_fast/views``, named as section 10 gives, with the
+grade's SDC at 800 ps, and reads them back in OpenROAD (every item passes). The models are used as section 10.2
+asks, with the grade's reference latencies above. Each model carries a guard band of 3.0 ps on every check and delay
+arc, against 1.5 ps for revision A, since with 1.5 ps the grade's output hold read up to 0.63 ps optimistic. The
+error of every port of the grade's models against the routed block, as the least and the most pessimistic over the
+interface's ports, is given in the following table (ps, negative where the model is pessimistic).
+
+===================  =====  ==================  ==================  ==================
+Interface            Check  SS                  TT                  FF
+===================  =====  ==================  ==================  ==================
+Request inputs       setup  -3.24 to -10.84     -3.22 to -9.23      -3.24 to -8.43
+Request inputs       hold   -2.42 to -14.92     -2.49 to -12.05     -2.58 to -10.66
+``req_ready``        setup  -3.19 to -3.72      -3.21 to -3.52      -3.24 to -3.50
+``req_ready``        hold   -2.56 to -2.59      -2.60 to -2.66      -2.60 to -2.70
+``rsp_ready``        setup  -4.77 to -9.09      -5.10 to -5.48      -5.30 to -6.27
+``rsp_ready``        hold   -3.48 to -9.48      -3.83 to -6.28      -4.34 to -6.10
+Response outputs     setup  -3.67 to -9.61      -4.08 to -8.30      -4.54 to -8.40
+Response outputs     hold   -0.98 to -1.34      -1.12 to -1.43      -1.10 to -1.38
+AXI4 read inputs     setup  -4.77 to -5.65      -5.10 to -6.38      -5.26 to -6.15
+AXI4 read inputs     hold   -3.41 to -8.83      -3.85 to -6.97      -4.31 to -6.69
+AXI4 read outputs    setup  -3.63 to -9.59      -4.02 to -8.43      -4.49 to -8.29
+AXI4 read outputs    hold   -0.91 to -1.34      -1.09 to -1.39      -1.09 to -1.38
+AXI4-Lite inputs     setup  -29.55 to -39.80    -24.35 to -32.87    -21.45 to -28.50
+AXI4-Lite inputs     hold   -28.30 to -39.92    -23.19 to -31.93    -20.59 to -31.01
+AXI4-Lite outputs    setup  -3.22 to -4.35      -4.08 to -4.61      -4.59 to -5.12
+AXI4-Lite outputs    hold   -0.79 to -1.48      -1.04 to -1.57      -1.04 to -1.37
+``ctl_clk_en``       setup  -14.25 to -15.09    -12.34 to -13.34    -10.57 to -11.84
+``ctl_clk_en``       hold   -14.05 to -14.38    -17.01 to -17.72    -19.51 to -20.59
+===================  =====  ==================  ==================  ==================
+
+``rst_n`` reaches six outputs, ``rsp_valid[0]`` to ``[3]``, ``mem_arvalid`` and ``mem_rready``, through the reset
+gates that close the handshakes. Its arcs in the models read 5.6 to 7.3 ps longer than the block's paths.

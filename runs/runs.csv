@@ -32,3 +32,7 @@ r30_eco3_layout,2026-12-26,bbda0f3,finish,2.5,0.0,5.8,0,0,39417,57.94,ECO 3 on b
 r31_clock_slew,2026-12-26,8f62ecc,signoff,,,,,,,,clock slew at the registers traced: spare_068_flop and spare_065_flop stubs (55 and 32 um) on two walker-strip leaves set 53.8/56.2 ps; a 20 um stub more there reads 58 to 62 ps
 r32_eco3_signoff,2026-12-26,1426506,signoff,3.8,0.0,6.8,0,0,39417,57.94,ECO 3: SIGNOFF PASS iommu-a-eco3 and iommu-b-eco3 with --record (30 passed); 0 cells added removed moved resized; 115 nets rerouted (21 neighbours beyond the script's 94); B setup +12.0 ps hold +6.3 ps; clock slew unchanged
 r33_release,2026-12-26,a9a5e22,signoff,3.8,0.0,6.8,0,0,39417,57.94,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone: releases 1.0 to 1.3 rebuilt with all eight DEFs byte-identical; SIGNOFF PASS iommu-a-eco3 and iommu-b-eco3 at the release bars (30 passed; lock N/A outside the checkout; record 21/21); CI passed in a clean clone in 1255 s
+r34_fast_first_run,2026-12-26,1e8e293,signoff,-20.2,-55.4,3.0,,,,57.92,1.25 GHz grade first run on revision A's flow unchanged: only the request handshake fails at sign-off (4 endpoints); failing endpoints by class at placement behind the tree and at global routing; gates 60 um east of the request pins
+r35_fast_handshake,2026-12-26,b06fd47,global_route,-20.9,,,,,,,handshake region on the request pins with the revision B strip freed: 204 to 114.8 ps inside the block (layout tool); request outputs held out of hold repair
+r36_fast_spares_pins_eco,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,,,57.98,spares placed before the tree (86 groups every spare item passes clock slew 52.0 ps); every pin from revision A's table (907 of 907 identical); routed hold repair (sign-off hold -1.4 to +8.1 ps)
+r37_fast_signoff,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,0,14913.7,57.98,SIGNOFF PASS iommu-a-fast with --record (28 passed); drop 2.96% VDD; own checks and views pass; SLVT 12.59% power 265.9 mW

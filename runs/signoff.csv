@@ -75,6 +75,25 @@ iommu-a-eco3,setup_slack_ns,0.003814
 iommu-a-eco3,synth_cells,80669
 iommu-a-eco3,timed_endpoints,81837
 iommu-a-eco3,wire_length_um,1.2133e+06
+iommu-a-fast,bench_cycles,14127
+iommu-a-fast,bench_hit_latency_cycles,6
+iommu-a-fast,bench_hit_translations_per_kcycle,2000
+iommu-a-fast,bench_random_hit_translations_per_kcycle,1747
+iommu-a-fast,bench_rehash_turnaround_cycles,4
+iommu-a-fast,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-fast,cell_area_um2,14913.7
+iommu-a-fast,core_area_um2,72658.6
+iommu-a-fast,die_area_um2,73920
+iommu-a-fast,excepted_endpoints,1170
+iommu-a-fast,exceptions,7
+iommu-a-fast,hold_slack_ns,0.008132
+iommu-a-fast,max_delays_ns,0.8
+iommu-a-fast,period_ns,0.8
+iommu-a-fast,power_mw,265.936
+iommu-a-fast,setup_slack_ns,0.014536
+iommu-a-fast,synth_cells,81704
+iommu-a-fast,timed_endpoints,81847
+iommu-a-fast,wire_length_um,1.05945e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
