@@ -4,6 +4,107 @@ Karonga-IOMMU release notes
 
 .. sectnum::
 
+Release 1.4
+===========
+
+Release 1.4 of Karonga-IOMMU adds a 1.25 GHz grade of revision A, signed off at a core period of 800 ps, for the
+processor's faster part. It has the function of release 1.3 (register version 0x03) and revision A's outline, notch
+and pins, and is implemented again from synthesis; it is not an ECO. Release 1.3, both revisions at 851 ps, stays
+as released and rebuilds byte for byte. Revision B is not offered at 1.25 GHz. The grade's layout is made by the
+scripts at commit 76d1a9f; later commits change the views' guard band setting, which no layout stage reads, make
+targets, documents and run records.
+
+What changed
+------------
+
+The grade is built by ``make fast_gds`` in ``build/iommu_fast`` with its own constraints, layout settings and
+sign-off configuration ``iommu-a-fast`` (design plan, section on the 1.25 GHz grade). The RTL is the frozen RTL with
+the patches of ECO 1 and ECO 3, synthesized whole; no RTL change was needed. Its first run met 800 ps everywhere but
+on the request handshake (r34). The release contains the following:
+
+* ``constraints/iommu_fast_func.sdc`` and ``iommu_fast_synth.sdc`` at 800 ps, with the port budgets scaled by
+  800/851, and ``fast/design.json``;
+* the handshake's region on the request pins, with the revision B strip freed in the grade (r35);
+* every signal pin placed from revision A's pin table (``fast/pins_revision_a.tsv``, written by
+  ``scripts/pin_table.py``), the spare groups placed before the clock tree with their keep-outs held after the last
+  hold repair, and a hold repair on the routed database (r36);
+* the grade's own checks and cases (``make fast_checks``), its class count and handshake path
+  (``make fast_classes``) and its views at 800 ps (``make fast_views``), with the port timing comparing the resets'
+  arcs apart;
+* ``make signoff``, which now rebuilds releases 1.0 to 1.3 and the grade, checks every final DEF, and signs off 1.4,
+  and ``make test`` with the grade through its routed hold repair.
+
+Verdicts
+--------
+
+The grade was signed off whole with ``--record`` in the working checkout (r37), and then at the release bars by
+``make signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone (r38). The record run's result is given in
+the following table.
+
+==========  ==============================  ================================================  ===========
+Grade       Configuration                   Last line of ``signoff run --record``             Time
+==========  ==============================  ================================================  ===========
+1.25 GHz    ``signoff/iommu_fast.toml``     SIGNOFF PASS iommu-a-fast: 28 passed; not         34 min
+                                            applicable: frozen, antenna, rebuilt, levels,
+                                            faults, record
+==========  ==============================  ================================================  ===========
+
+The main figures of the grade beside revision A of release 1.3 are given in the following table (r32, r37).
+
+======================================  ==================  ==================
+Figure                                  A, 1.3              1.25 GHz grade
+======================================  ==================  ==================
+Period (ps)                             851                 800
+Setup slack, slow corner (ps)           +3.8                +14.5
+Hold slack, fast corner (ps)            +6.8                +8.1
+Power, workload at typical (mW)         251.4               265.9
+Static drop, worst rail                 2.65%               2.96%
+Clock slew at registers, typical (ps)   53.8                50.5
+Utilization, placed                     57.94%              57.98%
+SLVT share                              15.03%              12.59%
+Synthesized cells                       80,669              81,704
+Spare groups                            83                  86
+======================================  ==================  ==================
+
+Open items
+----------
+
+``signoff/pending`` is empty. The following are weaknesses of release 1.4.
+
+* The grade's static drop on ``VDD`` is 2.96% against 3%, on release 1.0's grid and bumps. A stronger grid was
+  allowed and not tried, since the drop passes.
+* The grade's spares are a placement of its own: 86 groups, none at the 9 grid points with no register within
+  25 um, and reach bound only by the channel pitch. Six spare flops had their scan enable pin moved to the net of
+  the nearest register after repair split the enable tree.
+* The grade's models carry a guard band of 3.0 ps, since with revision A's 1.5 ps their output hold read up to
+  0.63 ps optimistic.
+* The grade's reference clock latencies are about 36 ps longer than revision A's (integration notes, section on the
+  1.25 GHz grade), so the chip's balancing must use the grade's figures.
+* Release 1.3's weaknesses stand for both revisions at 851 ps, among them revision A's setup margin of +3.8 ps, the
+  bench's ``ctx_irq`` run in place of the second random seed, and the clock slew that two walker-strip spare flops
+  set.
+* ECO 3's 21 neighbour nets, rerouted beside the 94 whose pins changed, are now a recorded departure from the
+  architecture plan (design plan, deviations): a metal-only change may rewire any net on the metal layers, and
+  sign-off retimed every net at every corner (r32).
+
+Rebuilding releases 1.0 to 1.4
+------------------------------
+
+At the commit of release 1.4, each release is built by the make targets of the following table.
+
+=======  ===========================  ==============================================
+Release  Targets                      Build folders
+=======  ===========================  ==============================================
+1.0      ``make gds revision_b``      ``build/iommu/``, ``build/iommu_b/``
+1.1      ``make eco1_a eco1_b``       ``build/iommu_eco1/``, ``build/iommu_b_eco1/``
+1.2      ``make eco2_a eco2_b``       ``build/iommu_eco2/``, ``build/iommu_b_eco2/``
+1.3      ``make eco3_a eco3_b``       ``build/iommu_eco3/``, ``build/iommu_b_eco3/``
+1.4      ``make fast_gds``            ``build/iommu_fast/``
+=======  ===========================  ==============================================
+
+``make signoff`` signs off release 1.4, and ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2 1.3 1.4"`` also the earlier
+ones, one release at a time. ``make release_defs`` compares every rebuilt final DEF with ``runs/release_defs.sha256``.
+
 Release 1.3
 ===========
 
