@@ -1253,7 +1253,8 @@ Handshake region on the pins        The gates followed the bank arbiter 60 um ea
                                     inclusive region (x 145 to 164 um, y 1.08 to 14 um) holds
                                     the 64 cells that the request cones share
 Strip freed                         Revision B is not cut from the grade, so the region can      r35
-                                    sit on the pins: 204 ps inside the block became 118.5 ps
+                                    sit on the pins: 204 ps inside the block (first run) became
+                                    115 to 119 ps
 Request outputs held from hold      Hold repair once made a delay cell of an output buffer       r35
 repair                              (115 ps on ``req_ready[0]``)
 Pins from revision A                The pin placer moved 613 of 907 pins for the new netlist     r36
@@ -1264,7 +1265,7 @@ Routed hold repair                  Sign-off read -1.4 ps of hold at a macro inp
 ==================================  ===========================================================  ==================
 
 The handshake met its budget with 14.5 ps to spare at sign-off (``req_page[36]`` to ``req_ready[0]``). The
-request inputs keep their pins, their port buffers stand within 6 um of them, and the gates stand at x 160 to
+request inputs keep their pins, their port buffers stand within 8 um of them, and the gates stand at x 160 to
 163 um, 2 to 13 um from the pins.
 
 Spare groups
