@@ -1381,8 +1381,8 @@ ECO 3 wiring                     The router rerouted 21 neighbour nets beside   
                                  keeps its wires in the architecture plan,      at every corner (r32).
                                  section 13)
 Strip of the 1.25 GHz grade      Holds logic, and the handshake's region sits   Revision B is not cut from the grade; the
-                                 on the request pins (kept for revision B's     region took 204 ps inside the block down to
-                                 cut in the architecture plan, section 7)       118.5 ps (r35).
+                                 on the request pins (kept for revision B's     handshake went from 204 ps inside the block
+                                 cut in the architecture plan, section 7)       to 115 to 119 ps (r35).
 Pins of the 1.25 GHz grade       Placed from revision A's pin table             The pin placer moved 613 of 907 pins for the
                                                                                 grade's netlist (r36).
 Spare groups of the 1.25 GHz     86, placed after placement; grid points with   Fixed before placement they lengthened the
