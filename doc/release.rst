@@ -12,7 +12,8 @@ processor's faster part. It has the function of release 1.3 (register version 0x
 and pins, and is implemented again from synthesis; it is not an ECO. Release 1.3, both revisions at 851 ps, stays
 as released and rebuilds byte for byte. Revision B is not offered at 1.25 GHz. The grade's layout is made by the
 scripts at commit 76d1a9f; later commits change the views' guard band setting, which no layout stage reads, make
-targets, documents and run records.
+targets, documents and run records. The release commit is 4c2cf0b, and the commits after it change only documents
+and run records.
 
 What changed
 ------------
@@ -47,6 +48,20 @@ Grade       Configuration                   Last line of ``signoff run --record`
 1.25 GHz    ``signoff/iommu_fast.toml``     SIGNOFF PASS iommu-a-fast: 28 passed; not         34 min
                                             applicable: frozen, antenna, rebuilt, levels,
                                             faults, record
+==========  ==============================  ================================================  ===========
+
+The release run of ``make signoff`` in the clean clone (r38) ended as given in the following table. ``lock`` is not
+applicable there, since the clone stands outside the working checkout, where the record run passed it, and
+``record`` compared each figure with the record run's and passed (21 of 21). The command rebuilt the final DEFs of
+releases 1.0 to 1.4 byte for byte, ran the grade's own checks and views, and ended with exit 0 after 1 h 11 min.
+CI passed in a clean clone of the same commit in 25 minutes.
+
+==========  ==============================  ================================================  ===========
+Grade       Configuration                   Last line of ``signoff run --release``            Time
+==========  ==============================  ================================================  ===========
+1.25 GHz    ``signoff/iommu_fast.toml``     SIGNOFF PASS iommu-a-fast: 28 passed; not         30 min
+                                            applicable: lock, frozen, antenna, rebuilt,
+                                            levels, faults
 ==========  ==============================  ================================================  ===========
 
 The main figures of the grade beside revision A of release 1.3 are given in the following table (r32, r37).

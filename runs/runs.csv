@@ -36,3 +36,4 @@ r34_fast_first_run,2026-12-26,1e8e293,signoff,-20.2,-55.4,3.0,,,,57.92,1.25 GHz 
 r35_fast_handshake,2026-12-26,b06fd47,global_route,-20.9,,,,,,,handshake region on the request pins with the revision B strip freed: 204 to 114.8 ps inside the block (layout tool); request outputs held out of hold repair
 r36_fast_spares_pins_eco,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,,,57.98,spares placed before the tree (86 groups every spare item passes clock slew 52.0 ps); every pin from revision A's table (907 of 907 identical); routed hold repair (sign-off hold -1.4 to +8.1 ps)
 r37_fast_signoff,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,0,14913.7,57.98,SIGNOFF PASS iommu-a-fast with --record (28 passed); drop 2.96% VDD; own checks and views pass; SLVT 12.59% power 265.9 mW
+r38_release,2026-12-26,4c2cf0b,signoff,14.5,0.0,8.1,,0,14913.7,57.98,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone in 4238 s: releases 1.0 to 1.4 rebuilt with all nine DEFs byte-identical; SIGNOFF PASS iommu-a-fast at the release bars (28 passed; record 21/21; lock N/A outside the checkout); own checks and views passed; CI passed in a clean clone in 1505 s

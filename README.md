@@ -39,10 +39,13 @@ release note.
 
 ## Status
 
-Release 1.4 is signed off in the working checkout: `signoff run signoff/iommu_fast.toml --record` ended
-`SIGNOFF PASS iommu-a-fast: 28 passed` (r37), and every own check of the grade and its views passed. Figures are from
-the layout that commit 76d1a9f's scripts build. Releases 1.0 to 1.3 remain signed off (r24, r27, r29, r33), and their
-final DEFs rebuild byte for byte.
+Release 1.4 is signed off. `signoff run signoff/iommu_fast.toml --record` ended `SIGNOFF PASS iommu-a-fast: 28
+passed` (r37), and `make signoff SIGNOFF_FLAGS=--release`, run once as one command in a clean clone of commit 4c2cf0b,
+rebuilt releases 1.0 to 1.4 with all nine final DEFs byte-identical to the recorded ones, ended the release run with
+`SIGNOFF PASS iommu-a-fast: 28 passed` (record 21 of 21; lock not applicable outside the working checkout, where the
+record run passed it), and passed the grade's own checks and views, exit 0 after 1 h 11 min (r38). Figures are from
+the layout that commit 76d1a9f's scripts build; commits after 4c2cf0b change only documents and run records.
+Releases 1.0 to 1.3 remain signed off (r24, r27, r29, r33).
 
 | Item | State |
 |---|---|
@@ -50,8 +53,8 @@ final DEFs rebuild byte for byte.
 | 1.25 GHz grade: first run by class, fixes at the cause (handshake, pins, spares, routed hold repair) | closed (r34 to r36) |
 | 1.25 GHz grade: own checks (routed design, floorplan, scan shift, SLVT, four-state reset, early drop, equivalence, clock slew, spares, pins) and views | closed (r37) |
 | 1.25 GHz grade: sign-off `--record` | closed (r37) |
-| 1.25 GHz grade: sign-off `--release` and `make signoff` as one command from a clean clone | open until r38 |
-| CI (`make test`) with the grade | open until r38 |
+| 1.25 GHz grade: sign-off `--release` and `make signoff` as one command from a clean clone | closed: exit 0 at 4c2cf0b in 1 h 11 min (4,238 s) (r38) |
+| CI (`make test`) with the grade | passes in a clean clone at 4c2cf0b in 25 minutes (1,505 s), beside `make signoff` (r38) |
 | Open items in `signoff/pending` | none |
 
 Known weaknesses, detailed in the release note:
