@@ -30,7 +30,7 @@ release note.
 | Clock slew at registers, typical corner | at most 60 ps | 53.8 ps | 50.5 ps | sign-off, r32 and r37 |
 | Static drop, worst rail | at most 3% | 2.65% | 2.96% | sign-off, r32 and r37 |
 | Power, workload at typical | | 251.4 mW | 265.9 mW | sign-off, r32 and r37 |
-| Utilization of the L-shaped core, placed and routed | result (outline binds), 64% ceiling | 57.94%, 59.1% | 57.98%, 59.0% | floorplan check, r32 and r37 |
+| Utilization of the L-shaped core, placed and routed | result (outline binds), 64% ceiling | 57.94% (r32), 59.1% (r25) | 57.98%, 59.0% | floorplan check, r37 |
 | Synthesized cells, SLVT share | about 80,000, at most 28% | 80,669, 15.03% | 81,704, 12.59% | sign-off and SLVT check |
 | Spare groups, control-clock spare flops | 83 groups of release 1.2 | 83, 5 (3 free) | 86, 8 | spare check, r32 and r37 |
 | Hit rate, hit latency, rehash turnaround | 2,000 per 1,000 cycles, 6, 6 cycles | 2,000, 6, 4 | 2,000, 6, 4 | bench, r32 and r37 |
