@@ -7,11 +7,17 @@ load_design [flow_env SYNTH_NETLIST]
 # ------------------------------------------------------------------------------
 # Outline and rows
 # ------------------------------------------------------------------------------
-set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set m $core_margin
-set core [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
-               [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] \
-               $m [expr {$die_height - $m}]]
+if {$notch_width > 0 && $notch_height > 0} {
+  set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+  set core [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                 [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                 $m [expr {$die_height - $m}]]
+} else {
+  # A rectangle without a notch
+  set outline [list 0 0 $die_width $die_height]
+  set core [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+}
 initialize_floorplan -die_area $outline -core_area $core -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -42,7 +48,7 @@ foreach inst [$block getInsts] {
     # along a horizontal edge, where the router can't reach them cleanly, so
     # both stand upright in the east leg, pins west, facing an 8 um channel.
     set x [lindex $context_x $bank]
-    set y $context_y
+    set y [lindex $context_y [expr {min($bank, [llength $context_y] - 1)}]]
     set orientation R0
   } elseif {[regexp {u_replacement_(\d)\.u_state\.u_macro$} $name -> bank]} {
     set bank_middle [expr {[lindex $bank_x $bank] + $slice_width}]
@@ -106,20 +112,29 @@ proc on_track {value} {
   expr {$::pin_track_offset + round(($value - $::pin_track_offset) / $::pin_track_pitch) * $::pin_track_pitch}
 }
 
-set inset [expr {$notch_pin_inset + $pin_depth / 2}]
-set south_pins [concat [response_pins 0] [response_pins 1]]
-set pitch [expr {($notch_width - 2.0) / [llength $south_pins]}]
-set x [expr {$notch_x + 1.0 + $pitch / 2}]
-foreach pin $south_pins {
-  place_pin -pin_name $pin -layer $pin_layer_horizontal_edge -location [list [on_track $x] [expr {$notch_y - $inset}]]
-  set x [expr {$x + $pitch}]
-}
-set west_pins [concat [response_pins 2] [response_pins 3]]
-set pitch [expr {($notch_height - 2.0) / [llength $west_pins]}]
-set y [expr {$notch_y + 1.0 + $pitch / 2}]
-foreach pin $west_pins {
-  place_pin -pin_name $pin -layer $pin_layer_vertical_edge -location [list [expr {$notch_x - $inset}] [on_track $y]]
-  set y [expr {$y + $pitch}]
+if {$response_edge eq "notch"} {
+  set inset [expr {$notch_pin_inset + $pin_depth / 2}]
+  set south_pins [concat [response_pins 0] [response_pins 1]]
+  set pitch [expr {($notch_width - 2.0) / [llength $south_pins]}]
+  set x [expr {$notch_x + 1.0 + $pitch / 2}]
+  foreach pin $south_pins {
+    place_pin -pin_name $pin -layer $pin_layer_horizontal_edge -location [list [on_track $x] [expr {$notch_y - $inset}]]
+    set x [expr {$x + $pitch}]
+  }
+  set west_pins [concat [response_pins 2] [response_pins 3]]
+  set pitch [expr {($notch_height - 2.0) / [llength $west_pins]}]
+  set y [expr {$notch_y + 1.0 + $pitch / 2}]
+  foreach pin $west_pins {
+    place_pin -pin_name $pin -layer $pin_layer_vertical_edge -location [list [expr {$notch_x - $inset}] [on_track $y]]
+    set y [expr {$y + $pitch}]
+  }
+} elseif {$response_edge eq "east"} {
+  # All four response ports over the east edge, placed by the pin placer
+  # toward their cells
+  set east_pins [concat [response_pins 0] [response_pins 1] [response_pins 2] [response_pins 3]]
+  set_io_pin_constraint -pin_names $east_pins -region right:[join $response_pin_span -]
+} else {
+  error "floorplan.tcl: response_edge $response_edge is neither notch nor east"
 }
 
 # The rest by edge

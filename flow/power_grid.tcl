@@ -139,6 +139,133 @@ add_pdn_connect -grid channels -layers {M2 M5}
 add_pdn_connect -grid channels -layers {M5 M6}
 pdngen
 
+# ------------------------------------------------------------------------------
+# South straps and array straps
+# ------------------------------------------------------------------------------
+# Where the south band lies far from the VDD bump row, M9 straps of both rails
+# at half pitch from the core edge to above that row carry the current down,
+# with vias to every M8 strap of their own rail that they cross (revision B's
+# first addition, here drawn with the grid).
+proc supply_via {net bottom} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq $bottom} { return $via }
+    }
+  }
+  error "power_grid.tcl: no via from $bottom on [$net getName]"
+}
+
+if {$south_m9_top > 0} {
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set half_pitch [dbu [expr {$m9_pitch / 2}]]
+  set core_area  [$block getCoreArea]
+  set south_top  [dbu $south_m9_top]
+  set added 0
+  foreach net [lmap name {VDD VSS} { $block findNet $name }] {
+    set straps {}
+    set m8_straps {}
+    set via89 [supply_via $net M8]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        switch [[$box getTechLayer] getName] {
+          M9 { if {[$box getDY] > [$box getDX]} { lappend straps [list $swire $box] } }
+          M8 { if {[$box getDX] > [$box getDY]} { lappend m8_straps $box } }
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap swire box
+      set x1 [expr {[$box xMin] + $half_pitch}]
+      set x2 [expr {[$box xMax] + $half_pitch}]
+      if {$x2 > [$core_area xMax]} continue
+      set y1 [$box yMin]
+      odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $south_top [$box getWireShapeType] [$box getDirection]
+      set x [expr {($x1 + $x2) / 2}]
+      foreach m8 $m8_straps {
+        if {[$m8 yMin] < $y1 || [$m8 yMax] > $south_top || [$m8 xMin] > $x1 || [$m8 xMax] < $x2} continue
+        odb::dbSBox_create $swire $via89 $x [expr {([$m8 yMin] + [$m8 yMax]) / 2}] STRIPE
+      }
+      incr added
+    }
+  }
+  puts "power_grid.tcl: $added M9 straps added at half pitch up to y $south_m9_top um"
+}
+
+# Each small array draws its current through M4 bars into M5 straps 0.12 um
+# wide, which reach a single M6 pair at its middle. Two more M6 pairs across
+# each array, near its bottom and top, halve that path (revision B's second
+# addition).
+if {$array_m6_pairs} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set strap_width [dbu $m6_width]
+  set pair_offset [dbu [expr {$m6_width + 0.096}]]
+  set edge_inset  [dbu 0.44]
+  set reach       [dbu 1.5]
+  set spacing     [dbu 0.096]
+  set step        [dbu 0.054]
+  set array_straps 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+    set macro [$inst getBBox]
+    set x1 [expr {[$macro xMin] - $reach}]
+    set x2 [$macro xMax]
+
+    # A pair that would meet a core M6 strap moves along the array, one
+    # row of sites at a time, until it clears it.
+    set m6_boxes {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] < $x1 || [$box xMin] > $x2} continue
+          lappend m6_boxes [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set pair_height [expr {$pair_offset + $strap_width}]
+    set bottoms {}
+    foreach wanted [list [expr {[$macro yMin] + $edge_inset}] [expr {[$macro yMax] - 3 * $edge_inset}]] {
+      set found ""
+      for {set k 0} {$k < 60 && $found eq ""} {incr k} {
+        set y [expr {$wanted + ($k % 2 ? 1 : -1) * (($k + 1) / 2) * $step}]
+        if {$y < [$macro yMin] || $y + $pair_height > [$macro yMax]} continue
+        set clear 1
+        foreach box $m6_boxes {
+          if {[lindex $box 0] < $y + $pair_height + $spacing && [lindex $box 1] > $y - $spacing} { set clear 0; break }
+        }
+        if {$clear} { set found $y }
+      }
+      if {$found eq ""} { error "power_grid.tcl: no room for an M6 pair across [$inst getName]" }
+      lappend bottoms $found
+    }
+
+    foreach net [lmap name {VSS VDD} { $block findNet $name }] offset [list 0 $pair_offset] {
+      set swire [lindex [$net getSWires] 0]
+      set via56 [supply_via $net M5]
+      set via67 [supply_via $net M6]
+      foreach y1 [lmap bottom $bottoms { expr {$bottom + $offset} }] {
+        set y2 [expr {$y1 + $strap_width}]
+        set y [expr {($y1 + $y2) / 2}]
+        odb::dbSBox_create $swire $m6 $x1 $y1 $x2 $y2 STRIPE
+        foreach other_swire [$net getSWires] {
+          foreach box [$other_swire getWires] {
+            if {[$box isVia] || [$box yMin] > $y1 || [$box yMax] < $y2 || [$box xMin] < $x1 || [$box xMax] > $x2} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            switch [[$box getTechLayer] getName] {
+              M5 { odb::dbSBox_create $swire $via56 $x $y STRIPE }
+              M7 { odb::dbSBox_create $swire $via67 $x $y STRIPE }
+            }
+          }
+        }
+        incr array_straps
+      }
+    }
+  }
+  puts "power_grid.tcl: $array_straps M6 straps across the small arrays"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -175,6 +175,83 @@ proc grow_walker_strip {} {
   puts "grow_walker_strip: $joined cells joined, [llength [$group getInsts]] in the walker strip"
 }
 
+# The reset's distribution: the cells fed only from the reset pins, the
+# reset synchronizers' outputs and test_mode, through the buffers, inverters
+# and test muxes that reach every register. Names of the cells.
+proc reset_distribution {} {
+  set block [ord::get_db_block]
+  set tree_nets [dict create]
+  set queue {}
+  foreach name {rst_n ctl_rst_n test_mode} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "reset_distribution: no port $name" }
+    lappend queue [$port getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]]} continue
+    foreach terminal [$inst getITerms] {
+      if {[$terminal isOutputSignal] && [$terminal getNet] ne "NULL"} { lappend queue [$terminal getNet] }
+    }
+  }
+  if {[llength $queue] < 5} { error "reset_distribution: reset synchronizers not found" }
+  foreach net $queue { dict set tree_nets [$net getName] 1 }
+  set cells [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach terminal [$net getITerms] {
+      if {![$terminal isInputSignal]} continue
+      set inst [$terminal getInst]
+      if {[dict exists $cells [$inst getName]] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set fed 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set other [$input getNet]
+        if {$other eq "NULL" || ![dict exists $tree_nets [$other getName]]} { set fed 0; break }
+      }
+      if {!$fed} continue
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        dict set tree_nets [[$output getNet] getName] 1
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# The credit counters' logic, for their spare keep-out: the gates within
+# LEVELS cells of the D pins of REGISTERS, the reset's distribution left out.
+# Names of the gates.
+proc spare_credit_fanin {registers levels} {
+  set skipped [dict create]
+  foreach name [reset_distribution] { dict set skipped $name 1 }
+  set found [dict create]
+  set front {}
+  foreach inst $registers { lappend front [$inst findITerm D] }
+  for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach terminal $front {
+      if {$terminal eq "NULL"} continue
+      set net [$terminal getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || [dict exists $skipped [$driver getName]]} continue
+      if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      if {[dict exists $found [$driver getName]]} continue
+      dict set found [$driver getName] 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend next $input }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
 # Cells that the scan swap and the repairs add join the supplies here. The
 # floorplan is saved before the connection rules exist.
 proc save_stage {name {def 0}} {
@@ -227,6 +304,9 @@ set pin_depth                 0.084
 set notch_pin_inset           0.12
 set memory_pin_span           {24.0 228.0}
 set pin_table                 ""
+# Responses leave on the notch's edges; a rectangle puts them on the east edge.
+set response_edge             notch
+set response_pin_span         {}
 
 # Instances found by name
 set walker_patterns  {*u_walker.* u_mem_read_port.*}
@@ -251,6 +331,11 @@ set m6_m7_cut_pitch  0.078
 set m8_m9_cut_pitch  0.114
 set channel_straps   2
 set strap_clearance  0.3
+# Revision B's additions, drawn in the grid script when set: M9 straps at half
+# pitch from the core edge up to this height (um, 0 for none), and two more M6
+# pairs across each small array.
+set south_m9_top     0
+set array_m6_pairs   0
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -270,6 +355,12 @@ set spare_keepout       10.0
 set spare_channel_pitch 30.0
 set spare_grid_pitch    20.0
 set spare_register_reach 25.0
+# The credit counters' keep-out covers the gates within eight cells of their D
+# pins; a revision that sets this leaves the reset's distribution out of it.
+set spare_guard_reset   1
+# The floorplan keeps channel rows for the groups under placement blockages;
+# a revision that sets this frees those rows for the groups.
+set spare_reserved_free 0
 
 # ------------------------------------------------------------------------------
 # Placement

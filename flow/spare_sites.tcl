@@ -45,12 +45,18 @@ proc spare_guarded_boxes {} {
   set counters [get_cells -quiet {u_req_port_*.credit_base*}]
   if {![llength $counters]} { error "spare_sites.tcl: no credit counter registers found" }
   foreach cell $counters { dict set guarded [get_full_name $cell] 1 }
-  foreach cell [get_fanin -to [get_pins -of_objects $counters -filter "direction == input && name == D"] \
-                  -only_cells -flat -levels 8] {
-    set name [get_full_name $cell]
-    if {$name eq ""} continue
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} { dict set guarded $name 1 }
+  if {!$::spare_guard_reset} {
+    foreach name [spare_credit_fanin [lmap cell $counters { $block findInst [get_full_name $cell] }] 8] {
+      dict set guarded $name 1
+    }
+  } else {
+    foreach cell [get_fanin -to [get_pins -of_objects $counters -filter "direction == input && name == D"] \
+                    -only_cells -flat -levels 8] {
+      set name [get_full_name $cell]
+      if {$name eq ""} continue
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} { dict set guarded $name 1 }
+    }
   }
   set boxes {}
   dict for {name flag} $guarded {

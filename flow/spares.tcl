@@ -81,6 +81,10 @@ proc channel_step {from aims xc x_low x_high targets} {
 }
 
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+if {$spare_reserved_free} {
+  spare_sites_map
+  spare_guard $guarded_boxes
+}
 set blocked_rows 0
 foreach stretch $stretches {
   lassign $stretch x0 x1 y0 y1
