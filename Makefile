@@ -16,6 +16,7 @@ include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include fast/fast.mk
+include c/c.mk
 include formal/formal.mk
 include flow/views.mk
 
@@ -29,6 +30,7 @@ CONFIG_B_ECO2  ?= signoff/iommu_b_eco2.toml
 CONFIG_ECO3    ?= signoff/iommu_eco3.toml
 CONFIG_B_ECO3  ?= signoff/iommu_b_eco3.toml
 CONFIG_FAST    ?= signoff/iommu_fast.toml
+CONFIG_C       ?= signoff/iommu_c.toml
 SIGNOFF_CORES  ?= 8
 FUNCTION_CORES ?= 4
 SIGNOFF_FLAGS  ?=
@@ -36,14 +38,15 @@ SIGNOFF_FLAGS  ?=
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: help test function function_eco1 function_eco3 function_fast signoff
+.PHONY: help test function function_eco1 function_eco3 function_fast function_c signoff
 
 help:
 	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
 	@echo "                 sign-off and equivalence, revision B with the pin comparison, ECO 1 on revision A with its"
 	@echo "                 clock case, ECO 2 on revision A with its routed, floorplan and spare checks and equivalence,"
-	@echo "                 ECO 3 on revision A with its equivalence and spare checks, the 1.25 GHz grade to its routed"
-	@echo "                 hold repair with its routed check and proof, and the rebuilt DEFs against the signed-off ones"
+	@echo "                 ECO 3 on revision A with its equivalence and spare checks, the 1.25 GHz grade and revision C"
+	@echo "                 to their routed hold repair with their routed checks and proofs, and the rebuilt DEFs"
+	@echo "                 against the signed-off ones"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
@@ -61,9 +64,11 @@ help:
 	@echo "                 a reading in OpenROAD"
 	@echo "make fast_gds | fast_checks | fast_views | fast_classes    release 1.4: the 1.25 GHz grade of revision A"
 	@echo "                 from synthesis to GDS, its own checks and cases, its views, its failing endpoints by class"
-	@echo "make signoff     release 1.4 from a clean build folder, with 1.0 to 1.3 rebuilt and every final DEF checked"
-	@echo "                 against the recorded ones, the grade's whole sign-off, own checks and views"
-	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2 1.3 1.4\" for all)"
+	@echo "make c_gds | c_checks | c_views | c_classes    release 1.5: revision C, the 272 x 219 um rectangle,"
+	@echo "                 from synthesis to GDS, its own checks and cases, its views, its failing endpoints by class"
+	@echo "make signoff     release 1.5 from a clean build folder, with 1.0 to 1.4 rebuilt and every final DEF checked"
+	@echo "                 against the recorded ones, revision C's whole sign-off, own checks and views"
+	@echo "                 (SIGNOFF_FLAGS=--release for the release bars, SIGNOFF_RELEASES=\"1.0 1.1 1.2 1.3 1.4 1.5\" for all)"
 
 # Function checks need only the sources
 function:
@@ -80,26 +85,31 @@ function_eco3: eco3_sources
 function_fast: fast_sources
 	$(SIGNOFF) run $(CONFIG_FAST) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_fast
 
+function_c: c_sources
+	$(SIGNOFF) run $(CONFIG_C) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_c
+
 # CI: the function checks run beside the layout chain, which builds revision
 # A, revision B, and ECO 1, ECO 2 and ECO 3 on revision A, two targets at a
-# time, and the 1.25 GHz grade through its routed hold repair. Revision A and
-# ECO 2 and ECO 3 on it get the equivalence proof and their own checks, the
-# grade its routed check and proof; revision B and ECO 1 are held to their
-# signed-off DEFs. The function checks call the command directly, so that no
+# time, and the 1.25 GHz grade and revision C through their routed hold
+# repair. Revision A and ECO 2 and ECO 3 on it get the equivalence proof and
+# their own checks, the grade and revision C their routed checks and proofs,
+# and revision C sign-off's early checks; revision B and ECO 1 are held to
+# their signed-off DEFs. The function checks call the command directly, so that no
 # two makes share a stamp.
 TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b compare_pins eco1_a \
   eco1_clock_case eco2_a check_flow_eco2_a equivalence_eco2_a check_floorplan_eco2_a check_spares_eco2_a \
-  check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a fast_ci
+  check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a fast_ci c_ci
 TEST_DEFS   = build/iommu/6_final.def build/iommu_b/6_final.def build/iommu_eco1/6_final.def build/iommu_eco2/6_final.def \
   build/iommu_eco3/6_final.def
 
 test:
-	$(MAKE) eco1_sources eco3_sources fast_sources
+	$(MAKE) eco1_sources eco3_sources fast_sources c_sources
 	status=0; \
 	( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/function \
 	  && $(SIGNOFF) run $(CONFIG_ECO1) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_eco1 \
 	  && $(SIGNOFF) run $(CONFIG_ECO3) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_eco3 \
-	  && $(SIGNOFF) run $(CONFIG_FAST) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_fast; \
+	  && $(SIGNOFF) run $(CONFIG_FAST) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_fast \
+	  && $(SIGNOFF) run $(CONFIG_C) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_c; \
 	  echo $$? > build/test_function.status ) > build/test_function.log 2>&1 & \
 	$(MAKE) -j2 $(TEST_LAYOUT) || status=1; \
 	$(MAKE) release_defs RELEASE_DEFS_CHECKED="$(TEST_DEFS)" release_defs_case || status=1; \
@@ -130,13 +140,14 @@ release_defs_case:
 # routed checks of the release it starts from, which run first. SIGNOFF_RELEASES="1.0 1.1 1.2" also signs off
 # the earlier releases, one release at a time: more than two runs at once
 # ran out of memory (47 GB).
-SIGNOFF_RELEASES ?= 1.4
+SIGNOFF_RELEASES ?= 1.5
 RELEASE_DEFS     ?= runs/release_defs.sha256
 RUNS_1.0          = iommu-a:$(CONFIG) iommu-b:$(CONFIG_B)
 RUNS_1.1          = iommu-a-eco1:$(CONFIG_ECO1) iommu-b-eco1:$(CONFIG_B_ECO1)
 RUNS_1.2          = iommu-a-eco2:$(CONFIG_ECO2) iommu-b-eco2:$(CONFIG_B_ECO2)
 RUNS_1.3          = iommu-a-eco3:$(CONFIG_ECO3) iommu-b-eco3:$(CONFIG_B_ECO3)
 RUNS_1.4          = iommu-a-fast:$(CONFIG_FAST)
+RUNS_1.5          = iommu-c:$(CONFIG_C)
 CHECKS_1.0        = check_flow check_floorplan scan_shift check_slvt unknowns unknowns_netlist early_ir equivalence \
                     check_flow_b check_floorplan_b scan_shift_b check_slvt_b unknowns_netlist_b early_ir_b equivalence_b \
                     compare_pins
@@ -144,24 +155,27 @@ CHECKS_1.1        = check_flow check_flow_b eco1_checks unknowns_netlist_eco1_a 
 CHECKS_1.2        = check_flow_eco1_a check_flow_eco1_b eco2_checks eco2_paths
 CHECKS_1.3        = check_flow_eco2_a check_flow_eco2_b eco3_checks eco3_paths clock_slew clock_slew_case
 CHECKS_1.4        = fast_checks fast_classes
+CHECKS_1.5        = c_checks c_classes
 VIEWS_1.3         = views port_table_case read_views_case
 VIEWS_1.4         = fast_views fast_views_case
+VIEWS_1.5         = c_views
 
 signoff:
 	rm -rf $(BUILD_DIR) $(REVISION_B_DIR) $(ECO1_DIR) $(ECO1_A_DIR) $(ECO1_B_DIR) $(ECO2_DIR) $(ECO2_A_DIR) $(ECO2_B_DIR) \
-	  $(ECO3_DIR) $(ECO3_A_DIR) $(ECO3_B_DIR) $(FAST_SRC) $(FAST_DIR)
+	  $(ECO3_DIR) $(ECO3_A_DIR) $(ECO3_B_DIR) $(FAST_SRC) $(FAST_DIR) $(C_SRC) $(C_DIR)
 	$(MAKE) gds picture
 	$(MAKE) revision_b picture_b
 	$(MAKE) eco1_synth eco1_a eco1_b picture_eco1_a picture_eco1_b
 	$(MAKE) eco2_a eco2_b picture_eco2_a picture_eco2_b
 	$(MAKE) eco3_synth eco3_a eco3_b picture_eco3_a picture_eco3_b
 	$(MAKE) fast_gds fast_picture
+	$(MAKE) c_gds c_picture
 	$(MAKE) release_defs
 	mkdir -p build/signoff
 	status=0; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  runs="$$(case $$release in 1.0) echo '$(RUNS_1.0)';; 1.1) echo '$(RUNS_1.1)';; 1.2) echo '$(RUNS_1.2)';; \
-	    1.3) echo '$(RUNS_1.3)';; 1.4) echo '$(RUNS_1.4)';; esac)"; \
+	    1.3) echo '$(RUNS_1.3)';; 1.4) echo '$(RUNS_1.4)';; 1.5) echo '$(RUNS_1.5)';; esac)"; \
 	  test -n "$$runs" || { echo "signoff: no release $$release"; exit 1; }; \
 	  cores=$$(( $(SIGNOFF_CORES) / $$(echo $$runs | wc -w) )); \
 	  for run in $$runs; do \
@@ -176,7 +190,8 @@ signoff:
 	done; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  checks="$$(case $$release in 1.0) echo '$(CHECKS_1.0)';; 1.1) echo '$(CHECKS_1.1)';; 1.2) echo '$(CHECKS_1.2)';; \
-	    1.3) echo '$(CHECKS_1.3) $(VIEWS_1.3)';; 1.4) echo '$(CHECKS_1.4) $(VIEWS_1.4)';; esac)"; \
+	    1.3) echo '$(CHECKS_1.3) $(VIEWS_1.3)';; 1.4) echo '$(CHECKS_1.4) $(VIEWS_1.4)';; \
+	    1.5) echo '$(CHECKS_1.5) $(VIEWS_1.5)';; esac)"; \
 	  $(MAKE) $$checks || status=1; \
 	done; \
 	exit $$status
