@@ -133,8 +133,8 @@ if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
       $placed_utilization $placed_content $core_area $utilization_target $utilization $content]
 } else {
   result utilization [expr {$utilization <= $utilization_target}] \
-    [format "%.1f%% of the L-shaped core (%.0f um2 over %.0f um2), target %.1f%%" \
-      $utilization $content $core_area $utilization_target]
+    [format "%.1f%% of the %s core (%.0f um2 over %.0f um2), target %.1f%%" \
+      $utilization [expr {$notch_width > 0 ? "L-shaped" : "rectangular"}] $content $core_area $utilization_target]
 }
 
 # ------------------------------------------------------------------------------
@@ -199,7 +199,7 @@ result macro_keepout [expr {$in_halo == 0}] "$in_halo cells within $macro_halo u
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-# Edge of each port: south, west, north or the notch's two edges
+# Edge of each port: south, west, north, east or the notch's two edges
 proc pin_edge {x y} {
   set tolerance 0.25
   if {abs($y - $::die_bottom) < $tolerance} { return south }
@@ -213,6 +213,7 @@ proc pin_edge {x y} {
 
 proc expected_edge {name} {
   if {[regexp {^rsp_[a-z]+\[(\d+)\]$} $name -> bit]} {
+    if {$::response_edge eq "east"} { return east }
     set width [dict get {rsp_valid 1 rsp_ready 1 rsp_tag 8 rsp_ppage 40 rsp_status 2} [regsub {\[.*} $name ""]]
     return [expr {$bit / $width < 2 ? "notch_south" : "notch_west"}]
   }

@@ -378,13 +378,23 @@ foreach slice [lsort -real -index 0 [lsort -real -index 1 $slices]] {
   }
 }
 
-set region_names {"way channels" "south band" "north band" "walker strip" "east leg" "notch channel" other}
-set region_boxes [list \
-  "walker strip"  0.0           $strip_top $walker_right $north_band_y \
-  "south band"    $walker_right $strip_top $notch_x      $south_band_top \
-  "north band"    0.0           $north_band_y $notch_x   $die_height \
-  "notch channel" $bank_east    $notch_y   $notch_x      $north_band_y \
-  "east leg"      $notch_x      $strip_top $die_width    $notch_y]
+if {$notch_width > 0} {
+  set region_names {"way channels" "south band" "north band" "walker strip" "east leg" "notch channel" other}
+  set region_boxes [list \
+    "walker strip"  0.0           $strip_top $walker_right $north_band_y \
+    "south band"    $walker_right $strip_top $notch_x      $south_band_top \
+    "north band"    0.0           $north_band_y $notch_x   $die_height \
+    "notch channel" $bank_east    $notch_y   $notch_x      $north_band_y \
+    "east leg"      $notch_x      $strip_top $die_width    $notch_y]
+} else {
+  # A rectangle: the east column east of the banks runs the full height.
+  set region_names {"way channels" "south band" "north band" "walker strip" "east column" other}
+  set region_boxes [list \
+    "walker strip"  0.0           $strip_top $walker_right $north_band_y \
+    "south band"    $walker_right 0.0        $bank_east    $south_band_top \
+    "north band"    0.0           $north_band_y $bank_east $die_height \
+    "east column"   $bank_east    0.0        $die_width    $die_height]
+}
 
 proc channel_of {x y} {
   set index 0
@@ -435,8 +445,78 @@ foreach inst [$block getInsts] {
 }
 set credit_pins [lmap inst $counters { sta::db_to_sta_pin [$inst findITerm D] }]
 set credit_count 0
+# Where the revision sets spare_guard_reset to 0, the reset's distribution
+# is left out: the cells fed only from the reset pins, the synchronizers'
+# outputs and test_mode.
+proc reset_tree {} {
+  set nets [dict create]
+  set queue {}
+  foreach name {rst_n ctl_rst_n test_mode} {
+    set port [$::block findBTerm $name]
+    if {$port eq "NULL"} { error "check_spares.tcl: no port $name" }
+    lappend queue [$port getNet]
+  }
+  set synchronizers 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]]} continue
+    incr synchronizers
+    foreach terminal [$inst getITerms] {
+      if {[$terminal isOutputSignal] && [$terminal getNet] ne "NULL"} { lappend queue [$terminal getNet] }
+    }
+  }
+  if {$synchronizers != 2} { error "check_spares.tcl: $synchronizers reset synchronizers found, 2 expected" }
+  foreach net $queue { dict set nets [$net getName] 1 }
+  set cells [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach terminal [$net getITerms] {
+      set inst [$terminal getInst]
+      if {![$terminal isInputSignal] || [dict exists $cells [$inst getName]] || [is_register $inst]
+          || [[$inst getMaster] isBlock]} continue
+      set inputs [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? [$input getNet] : [continue]} }]
+      if {[lsearch -exact $inputs NULL] >= 0} continue
+      if {[llength [lmap other $inputs { expr {[dict exists $nets [$other getName]] ? [continue] : $other} }]]} continue
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        dict set nets [[$output getNet] getName] 1
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $cells
+}
+set credit_fanin [dict create]
 if {[llength $credit_pins]} {
-  dict for {name inst} [db_cells [get_fanin -to $credit_pins -only_cells -flat -levels 8]] {
+  set credit_fanin [db_cells [get_fanin -to $credit_pins -only_cells -flat -levels 8]]
+}
+set reset_cells 0
+if {[llength $credit_pins] && !$spare_guard_reset} {
+  # Traced again with the reset tree as a stop, so that nothing behind it counts
+  set stops [reset_tree]
+  set reset_cells [dict size $stops]
+  set kept [dict create]
+  set front [lmap inst $counters { $inst findITerm D }]
+  for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+    set next {}
+    foreach terminal $front {
+      set net [$terminal getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getInst]
+        if {[dict exists $stops [$driver getName]] || [dict exists $kept [$driver getName]]} continue
+        dict set kept [$driver getName] $driver
+        if {[is_register $driver] || [[$driver getMaster] isBlock]} continue
+        foreach input [$driver getITerms] { if {[$input isInputSignal]} { lappend next $input } }
+      }
+    }
+    set front $next
+  }
+  set credit_fanin $kept
+}
+if {[llength $credit_pins]} {
+  dict for {name inst} $credit_fanin {
     if {[is_register $inst] || [[$inst getMaster] isBlock] || [dict exists $guarded $name]} continue
     dict set guarded $name $inst
     incr credit_count
@@ -505,7 +585,7 @@ result spare_keepouts [expr {$evaluable && ![llength $low] && ![llength $over_ma
 foreach {label names} [list below $low macro $over_macro near $near hold_row $in_hold_row] {
   if {[llength $names]} { puts "  $label: [short_list $names]" }
 }
-puts "  handshake $handshake_count cells ($shared_registers registers), credit counters $credit_count cells ([llength $counters] registers)"
+puts "  handshake $handshake_count cells ($shared_registers registers), credit counters $credit_count cells ([llength $counters] registers)[expr {$spare_guard_reset ? "" : ", reset distribution of $reset_cells cells left out"}]"
 
 # ------------------------------------------------------------------------------
 # Chain balance

@@ -23,8 +23,8 @@ if {$stage eq "global_route"} {
 # Class of a path
 # ------------------------------------------------------------------------------
 # The first rule that matches names the class.
-set classes {handshake response_credits request_inputs axi4_port other_ports crossings s3 other_sram
-             walkers_miss_handler other_internal}
+set classes {handshake response_credits request_inputs axi4_port response_outputs other_ports crossings s3
+             other_sram walkers_miss_handler other_internal}
 
 proc is_port {pin} { get_property $pin is_port }
 
@@ -49,6 +49,7 @@ proc path_class {path} {
   if {$start_port && [string match rsp_ready* $from]} { return response_credits }
   if {$start_port && [string match req_* $from]} { return request_inputs }
   if {($start_port && [string match mem_* $from]) || ($end_port && [string match mem_* $to])} { return axi4_port }
+  if {$end_port && [string match rsp_* $to]} { return response_outputs }
   if {$start_port || $end_port} { return other_ports }
   set from_clock [get_full_name [get_property $path startpoint_clock]]
   set to_clock [get_full_name [get_property $path endpoint_clock]]
