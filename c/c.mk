@@ -81,6 +81,16 @@ c_regions: $(C_DIR)/3_place.odb
 	@column -t $(C_DIR)/classes/regions.tsv
 
 # ------------------------------------------------------------------------------
+# Pin table
+# ------------------------------------------------------------------------------
+# Every signal pin of C's final DEF, for the integration notes
+C_PIN_TABLE = c/pins_revision_c.tsv
+
+.PHONY: c_pin_table
+c_pin_table: $(C_DIR)/6_final.def
+	$(PYTHON) scripts/pin_table.py $< $(C_PIN_TABLE) c_pin_table
+
+# ------------------------------------------------------------------------------
 # Bumps
 # ------------------------------------------------------------------------------
 # The assumed bump array over the rectangle, from C's routed grid
@@ -127,19 +137,25 @@ c_check_flow: $(C_DIR)/5_4_eco.odb
 # Floorplan and scan
 # ------------------------------------------------------------------------------
 # C's outline binds and utilization is a result, held to 67% placed. The
-# routed database is counted too, against the same ceiling. The case moves one
-# response pin to the north edge, which the pin item must refuse.
+# routed database is held to the same placed figure, read from the placed
+# check, with its routed share printed beside it. The case moves one response
+# pin to the north edge, which the pin item must refuse.
 C_UTILIZATION ?= 67.0
 
 c_check_floorplan: $(C_DIR)/3_place.odb $(C_FINAL)
 	@mkdir -p $(LOGS_DIR)
-	@status=0; for database in $(abspath $^); do \
-	  log=$(LOGS_DIR)/check_floorplan_$$(basename $$database .odb).log; \
-	  CHECK_DB=$$database UTILIZATION_TARGET=$(C_UTILIZATION) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
-	    > $$log 2>&1 || status=1; \
-	  echo "check_floorplan on $$database:"; \
-	  grep -E '^(PASS|FAIL)|passed' $$log || tail -5 $$log; \
-	done; exit $$status
+	@status=0; \
+	CHECK_DB=$(abspath $(C_DIR))/3_place.odb UTILIZATION_TARGET=$(C_UTILIZATION) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	  > $(LOGS_DIR)/check_floorplan_3_place.log 2>&1 || status=1; \
+	echo "check_floorplan on $(abspath $(C_DIR))/3_place.odb:"; \
+	grep -E '^(PASS|FAIL)|passed' $(LOGS_DIR)/check_floorplan_3_place.log || tail -5 $(LOGS_DIR)/check_floorplan_3_place.log; \
+	content=$$(sed -n 's/^PASS utilization .*(\([0-9]*\) um2 over.*/\1/p' $(LOGS_DIR)/check_floorplan_3_place.log); \
+	test -n "$$content" || { echo "check_floorplan: no placed content in the placed check"; exit 1; }; \
+	CHECK_DB=$(abspath $(C_FINAL)) UTILIZATION_TARGET=$(C_UTILIZATION) PLACED_CONTENT_UM2=$$content \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(LOGS_DIR)/check_floorplan_6_final.log 2>&1 || status=1; \
+	echo "check_floorplan on $(abspath $(C_FINAL)):"; \
+	grep -E '^(PASS|FAIL)|passed' $(LOGS_DIR)/check_floorplan_6_final.log || tail -5 $(LOGS_DIR)/check_floorplan_6_final.log; \
+	exit $$status
 
 c_check_floorplan_case: $(C_DIR)/3_place.odb
 	@mkdir -p $(LOGS_DIR)

@@ -26,7 +26,7 @@ set walker_right   40.0
 set north_band_y   208.0
 set handshake_box  {126.5 1.08 145.5 14.0}
 
-# Macros: the slice rows of revision A, 19 um lower; both context arrays
+# Macros: the slice rows of revision A, 18 um lower; both context arrays
 # upright in the east column at the height of the inner slice rows, pins
 # west; the replacement arrays at the top of the south band, under the VSS
 # bump row at y 22.5.

@@ -129,8 +129,9 @@ if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
   }
   set placed_utilization [expr {100.0 * $placed_content / $core_area}]
   result utilization [expr {$placed_utilization <= $utilization_target}] \
-    [format "%.2f%% placed of the L-shaped core (%.1f um2 over %.0f um2), target %.1f%%, %.1f%% routed (%.0f um2)" \
-      $placed_utilization $placed_content $core_area $utilization_target $utilization $content]
+    [format "%.2f%% placed of the %s core (%.1f um2 over %.0f um2), target %.1f%%, %.1f%% routed (%.0f um2)" \
+      $placed_utilization [expr {$notch_width > 0 ? "L-shaped" : "rectangular"}] $placed_content $core_area \
+      $utilization_target $utilization $content]
 } else {
   result utilization [expr {$utilization <= $utilization_target}] \
     [format "%.1f%% of the %s core (%.0f um2 over %.0f um2), target %.1f%%" \
