@@ -265,7 +265,7 @@ c_check_spares_case: $(C_FINAL)
 	  $(LAYOUT_RUN) scripts/check_spares.tcl > $(LOGS_DIR)/check_spares_case.log 2>&1; then \
 	  echo "check_spares accepted tests/cases/strip_rule_c.tcl"; exit 1; fi
 	@test "$$(grep -c '^FAIL' $(LOGS_DIR)/check_spares_case.log)" -eq 1 \
-	  && grep '^FAIL spare_keepouts [1-9][0-9]* cells below y 21.00 um' $(LOGS_DIR)/check_spares_case.log \
+	  && grep '^FAIL spare_keepouts *[1-9][0-9]* cells below y 21.00 um' $(LOGS_DIR)/check_spares_case.log \
 	  || { echo "check_spares failed for another reason"; grep '^FAIL' $(LOGS_DIR)/check_spares_case.log; exit 1; }
 	@echo "check_spares rejects tests/cases/strip_rule_c.tcl on revision C"
 

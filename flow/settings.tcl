@@ -188,7 +188,7 @@ proc reset_distribution {} {
     lappend queue [$port getNet]
   }
   foreach inst [$block getInsts] {
-    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]]} continue
+    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     foreach terminal [$inst getITerms] {
       if {[$terminal isOutputSignal] && [$terminal getNet] ne "NULL"} { lappend queue [$terminal getNet] }
     }

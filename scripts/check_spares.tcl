@@ -458,7 +458,7 @@ proc reset_tree {} {
   }
   set synchronizers 0
   foreach inst [$::block getInsts] {
-    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]]} continue
+    if {![regexp {^u_(core|ctl)_reset_sync\.stage2} [$inst getName]] || ![is_register $inst]} continue
     incr synchronizers
     foreach terminal [$inst getITerms] {
       if {[$terminal isOutputSignal] && [$terminal getNet] ne "NULL"} { lappend queue [$terminal getNet] }
