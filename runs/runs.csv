@@ -37,3 +37,5 @@ r35_fast_handshake,2026-12-26,b06fd47,global_route,-20.9,,,,,,,handshake region 
 r36_fast_spares_pins_eco,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,,,57.98,spares placed before the tree (86 groups every spare item passes clock slew 52.0 ps); every pin from revision A's table (907 of 907 identical); routed hold repair (sign-off hold -1.4 to +8.1 ps)
 r37_fast_signoff,2026-12-26,76d1a9f,signoff,14.5,0.0,8.1,,0,14913.7,57.98,SIGNOFF PASS iommu-a-fast with --record (28 passed); drop 2.96% VDD; own checks and views pass; SLVT 12.59% power 265.9 mW
 r38_release,2026-12-26,4c2cf0b,signoff,14.5,0.0,8.1,,0,14913.7,57.98,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone in 4238 s: releases 1.0 to 1.4 rebuilt with all nine DEFs byte-identical; SIGNOFF PASS iommu-a-fast at the release bars (28 passed; record 21/21; lock N/A outside the checkout); own checks and views passed; CI passed in a clean clone in 1505 s
+r39_c_first_run,2026-12-26,b728802,signoff,1.7,0.0,4.5,0,2,14116.5,65.75,revision C first run on the designed floorplan without spares: classes at placement behind the tree and at global routing (only the handshake fails behind the tree -9.2 ps layout tool); sign-off slack passes (+1.7/+4.5 ps) one scan link 5 ps over slew; 11 gcell edges over adjusted capacity; drop 1.96% VDD 1.46% VSS; 2 router shorts VDD-VSS on M6 at the replacement arrays
+r40_c_spares_grid,2026-12-26,b728802,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,revision C with 96 spare groups (reset distribution out of the credit keep-out and kept channel rows freed; a credit-counter region dropped: -88 ps at global routing) and M6 pairs moved off core straps (0 router violations); whole sign-off 28 passed all but record; 20 gcell edges over adjusted capacity; drop 1.96% VDD 1.46% VSS (3.01%/2.25% without revision B's grid additions)
