@@ -16,7 +16,9 @@ the ECO 2 section of the plan (spare cells, paid for by area recovery) against t
 design alone. T1 to T3 come from a review of the ECO 3 section of the plan (a context-write interrupt made in metal
 only) against the requirements, the changed interface specification and the released netlist. V1 to V4 come from a
 review of the plan's section on the 1.25 GHz grade of revision A and its limits, against the requirements and the
-released design alone. Each fix is part of the Karonga-IOMMU design plan.
+released design alone. W1 to W4 come from a review of the plan's section on revision C, the rectangular outline, and
+its draft limits, against the requirements and the released design alone, and C1 and C2 were found while revision
+C was built. Each fix is part of the Karonga-IOMMU design plan.
 
 The last column names the testbench run (``+test=NAME``), the Murphi models in ``model/`` or the layout run that
 covers the finding. Section 2 gives the state of each finding in the design as built. The findings are listed in the
@@ -260,6 +262,42 @@ V3     S3's margin at 800 ps counted    moderate  S3 is a class of its own in th
 V4     The early drop analysis would    minor     The analysis reads the grade's      The grade's early drop run reports
        run with release 1.0's macro               macro powers (2.66 and 0.43 mW).    91.3 mW for the 36 macros (r37).
        powers.
+W1     The static drop at the           serious   C's grid is revision A's with       Sign-off's power and ir checks on
+       replacement arrays, scaled by              revision B's two additions in the   C's first routed layout, with the
+       pad count alone, would exceed              flow's grid script (half-pitch M9   worst point of each rail named
+       3%: C's south band lies 21 um              from the core edge to y 60 um, two  (r39), and on the record layout
+       lower than revision A's, 27 to             M6 pairs across each replacement    (r40).
+       43 um from the VDD row, with               array); the arrays stand under the
+       10% (VDD) and 17% (VSS) more               VSS row; the current per pad is
+       current per pad.                           stated for both rails.
+W2     The early drop analysis is too   moderate  The early analysis is aimed at      The run records give the early
+       far from sign-off (0.5 to 0.7              about 1.8% per rail and the grid    and sign-off drop of each rail side
+       point below on VDD in A and the            is settled with sign-off's power    by side (r39, r40).
+       grade, 0.5 above in B) to judge            and ir checks on the first routed
+       a 2.5% goal.                               layout.
+W3     Revision B's strip keep-out      minor     The strip rule does not apply to    The spare check on C's routed
+       carried into C's spare rules               C; only the 10 um keep-outs around  layout reports the south band's
+       would bar the whole south band,            the handshake and the credit        reach; ``make c_check_spares_case``
+       so the arbiter, S1, the port               counters remain.                    applies the strip rule to C and
+       buffers and the maintenance                                                    must be refused (r40).
+       unit would get no group.
+W4     C's floorplan check had no       minor     The ceiling is 67% placed, global   The floorplan check on C's placed
+       utilization ceiling or overflow            routing must end without overflow,  and routed layouts; the first run's
+       criterion at 66%.                          and the count of gcell edges over   congestion record beside revision
+                                                  adjusted capacity is recorded       A's 82 and revision B's 560 (r39,
+                                                  beside revision A's and B's.        r40).
+C1     Revision B's M6 pairs across     serious   Each pair moves along its array,    The routed check's router item and
+       the replacement arrays, drawn              one site row at a time, until it    sign-off's drc and routing checks
+       at C's array height, overlap a             clears every core M6 strap.         on the record layout (r40).
+       core M6 strap of the other
+       rail: two VDD-to-VSS shorts
+       in the first run.
+C2     Traced eight cells back, the     moderate  C's keep-out leaves out the         The spare check on C's routed
+       credit counters' keep-out                  reset's distribution; the spare     layout, which counts the cells
+       reaches the reset's root                   check applies the same rule.        left out (r40).
+       buffers in a way channel of
+       bank 1, and no group fits
+       within 30 um there.
 =====  ===============================  ========  ==================================  ===================================
 
 State in the design as built
@@ -358,4 +396,17 @@ V2     86 groups; every spare item passes on the routed grade, with no spare wit
 V3     Sign-off met every internal path of the first run, S3 included; only the handshake failed (r34).
        No SRAM clock advance or array move was needed.
 V4     The grade's early drop reads 91.3 mW for the macros and 2.28% (VDD) and 1.76% (VSS) of drop (r37).
+W1     Sign-off reads 1.96% on VDD at bank 1's replacement array and 1.46% on VSS at bank 0's on the first
+       routed layout (r39) and the record layout (r40); the same layout with revision A's grid pattern reads
+       3.01% and 2.25% (r40). Current per pad: 17.9 mA on VDD, 15.0 mA on VSS (design plan).
+W2     Early and sign-off drop side by side: 1.86% and 1.96% on VDD, 2.61% and 1.46% on VSS on the first run
+       (r39); 1.90% and 1.96%, 2.60% and 1.46% on the record layout (r40).
+W3     The spare check on C's routed layout passes with 96 groups; the south band's reach is 24.2 to 24.9 um
+       (revision A: 40.7 to 43.4 um), and the strip-rule case is refused with 144 spare cells below
+       y 21 um (r40).
+W4     The floorplan check reads 65.91% placed and 67.2% routed against the 67% ceiling; global routing
+       ended without overflow with 11 gcell edges over adjusted capacity in the first run and 20 in the
+       record layout, against 82 in revision A and 560 in revision B (r39, r40).
+C1     The router left no violation on the record layout, and sign-off's drc and routing checks passed (r40).
+C2     96 groups placed, none within 10 um of the handshake or the 100 credit cells (r40).
 =====  =================================================================================================

@@ -56,6 +56,29 @@ ordinary enable of the following edge is in antiphase with the block and is not 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) every register runs from ``clk`` at up to 100 MHz, and
 ``ctl_clk_en`` is ignored. ``test_mode`` is 0 in functional operation.
 
+Outlines and pin edges
+======================
+
+The block comes in three outlines, which share ports, function and timing at the release grade. Revision A is an L
+of 308 x 240 um less a notch of 77 x 80 um at its northeast corner, revision B is revision A less a strip of 21 um
+along its south edge, and revision C is a rectangle of 272 x 219 um. The 1.25 GHz grade has revision A's outline
+only. Each interface leaves on the edges given in the following table.
+
+==========================================  =================================  ===========================
+Interface                                   Revisions A and B                  Revision C
+==========================================  =================================  ===========================
+Request ports (``req_``)                    South                              South
+Response ports (``rsp_``)                   Notch, south edge (ports 0 and 1)  East
+                                            and west edge (ports 2 and 3)
+Memory read port (``mem_``)                 West                               West
+Control port (``csr_``), clock, resets,     North                              North
+test
+==========================================  =================================  ===========================
+
+On the south edge of every revision, ``req_valid``, ``req_page[p*36]`` and ``req_ready`` of the four ports stand
+together at the middle of the block's width, beside the bank arbiter. Pin positions are given in the Karonga-IOMMU
+integration notes.
+
 Ports
 =====
 

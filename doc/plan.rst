@@ -1310,6 +1310,203 @@ The early drop analysis reads the grade's macro powers, 2.66 mW for each 256x64 
 array (91.3 mW for the 36 macros), and the cells' power at 800 ps. The grid and the bumps are release 1.0's; the
 drop of the routed grade is 2.28% on VDD and 1.76% on VSS against 3%, so the grid was not strengthened.
 
+Revision C
+==========
+
+Revision C is a derivative for a host bridge that places the ordering block beside the block's east edge instead of
+in a notch. Its slot is a rectangle of 272 x 219 um (59,568 um\ :sup:`2`), 19% less than revision A's bounding box
+and 12% less than revision B's. Revision C implements the function of release 1.3 again from synthesis, at 851 ps and
+the release's targets. The RTL is the frozen RTL with the patches of ECO 1 and ECO 3, synthesized whole, and the
+bench is the released one. Revision C has its own layout settings (``flow/settings_c.tcl``, read after the
+release's), make targets (``c/c.mk``), design description (``c/design.json``), sign-off configuration
+(``signoff/iommu_c.toml``, named ``iommu-c``) and bumps (``signoff/iommu_c_bumps.toml``), and builds into
+``build/iommu_c``. Its constraints are the release's: its pin sides are floorplan settings and change no
+constraint. The shared flow scripts take the outline and the pin sides as settings whose defaults are revision A's,
+so releases 1.0 to 1.4 rebuild unchanged.
+
+Outline and regions
+-------------------
+
+The die runs from (0, 0) to (272, 219) um in C's own frame, and the core lies 1.08 um inside it, 269.84 x 216.84 um
+or 58,512 um\ :sup:`2`. Release 1.3's placed content with spares, about 38,600 um\ :sup:`2`, fills it to about 66%,
+two points above revision B. The outline binds, so utilization is a result, held to a ceiling of 67% placed.
+
+The data flow is revision A's. Requests enter at the south, the banks fill the middle, the walkers and the read port
+hold the west, and results travel east to the response ports. Without the notch, revision A's east leg and notch
+channel become one full-height east column. The regions were sized from revision A's placed release 1.0
+(``scripts/region_table.tcl`` on its placement): each region of revision C takes the cell area of the regions of
+revision A that it replaces, and the strip's request port buffers join the south band. The following table gives
+that plan beside the density that revision C's placement reached. Densities are cell area over the region's area
+less its macros, taps apart.
+
+=============  ====================  ====================================  ==========  =========  ===========
+Region         Box (um)              Contents                              Cells,      Planned    Placed
+                                                                           A (um2)     density    (r40)
+=============  ====================  ====================================  ==========  =========  ===========
+Walker strip   x 0 to 40, y 0 to     Walkers, AXI4 read pins and           2,598       31.2%      31.5%
+               208                   registers
+South band     x 40 to 210, y 0 to   Request pins and port buffers,        2,287       53.9%      48.9%
+               26                    handshake, bank arbiter, S1,
+                                     replacement arrays, maintenance
+Way rows       x 40 to 210, y 26 to  Way slices, lookup pipes, hold        2,945       34.8%      34.8%
+               208                   buffers
+North band     x 0 to 210, y 208 to  AXI4-Lite, registers, fault log,      804         34.8%      38.2%
+               219                   reset synchronizers, control clock
+                                     gate
+East column    x 210 to 272, y 0 to  Both context arrays, miss handler,    5,457       44.8%      46.7%
+               219                   the four response ports
+=============  ====================  ====================================  ==========  =========  ===========
+
+The walker strip gives 6 um of revision A's 46 um to the east column. At 46 um it would be 27% dense and the east
+column, 55 um wide, 51%. At 40 um both are near revision A's densities (31% for the strip, 46% for the east leg and
+its channels), and the banks move west by 6 um. The south band is 3 um taller than revision A's, since it also takes
+the request port buffers that revision A keeps in the strip, and the north band is 1 um lower.
+
+Macros
+------
+
+The banks keep revision A's slices (41.44 x 42 um, tag array MY and data array R0 facing an 8 um channel), with
+bank 0 at x 42 um and bank 1 at x 127 um. The rows start at y 27, 70, 122 and 165 um, revision A's rows 18 um
+lower. Both context arrays stand upright (R0, pins west) in the east column at x 222 um, 12.1 um east of bank 1,
+bank 0's at y 70 to 112 um and bank 1's at y 122 to 164 um, beside the inner rows. Each drives its own bank's way
+channels, the farthest of them about 275 um away against about 350 um in revision A. The replacement arrays (R0,
+y 19 to 25 um) stand at the top of the south band, centred under their banks at x 83.4 and 168.4 um and under the
+VSS bump row at y 22.5 um. The floorplan script finds every macro by its instance name and stops on one that no rule
+places.
+
+Pin edges
+---------
+
+The interfaces keep their edges but for the responses, which leave on the east edge toward the ordering block. The
+pin placer places each interface inside its span, toward its cells, except the handshake group, which the floorplan
+places itself. The following table gives the result for the record layout (r40). The pitch is the mean over the
+occupied stretch.
+
+==============================  ======  =====  =====================  ====================  ==========  ======
+Interface                       Pins    Edge   Span allowed (um)      Occupied (um)         Pitch (um)  Layer
+==============================  ======  =====  =====================  ====================  ==========  ======
+Requests (``req_``), grouped    12      South  x 129.4 to 142.6       x 129.4 to 142.6      1.2         M5
+Requests (``req_``), others     208     South  x 2 to 270             x 152.2 to 220.8      0.33        M5
+Responses (``rsp_``)            208     East   y 2 to 217             y 104.9 to 180.0      0.36        M4
+AXI4 read (``mem_``)            332     West   y 2 to 217             y 2.0 to 214.0        0.64        M4
+AXI4-Lite (``csr_``), clock,    145     North  x 2 to 270             x 2.0 to 241.0        1.65        M5
+resets and test
+==============================  ======  =====  =====================  ====================  ==========  ======
+
+The grouped pins are the valid, ready and page[0] pins of all four ports, centred on x 136 um at the middle of the
+south edge beside the bank arbiter. There is no revision B strip, so the handshake's inclusive region (x 126.5 to
+145.5 um, y 1.08 to 14 um) stands on the pins and holds the gates that the request cones share, as in the 1.25 GHz
+grade.
+
+Power grid
+----------
+
+The assumed bump array keeps its pitch and its offsets from the die origin, so 20 VDD pads and 24 VSS pads lie
+wholly over the rectangle, against 22 and 28 over revision A's L. The grid is revision A's with revision B's two
+additions, drawn by the flow's grid script: M9 straps of both rails at half pitch from the core edge to y 60 um,
+above the VDD row at y 47.5 um (42 straps), and two more M6 pairs across each replacement array. The replacement
+arrays stand under the VSS row, and 22.5 to 28.5 um below the VDD row. The following table gives the current per
+pad at the record layout's power.
+
+============================  ==========================  ==========================
+Figure                        Revision A, 1.3 (r32)       Revision C (r40)
+============================  ==========================  ==========================
+Power (mW)                    251.4                       251.2
+VDD pads, current per pad     22, 16.3 mA                 20, 17.9 mA
+VSS pads, current per pad     28, 12.8 mA                 24, 15.0 mA
+Early drop, VDD and VSS       2.13% and 2.05% (r17)       1.90% and 2.60%
+Sign-off drop, VDD            2.65% (r21)                 1.96%
+Sign-off drop, VSS            1.99% (r21)                 1.46%
+============================  ==========================  ==========================
+
+Both worst points are the replacement arrays, as in revision A. The same layout with revision A's grid pattern,
+without the two additions, read 3.01% on VDD and 2.25% on VSS (r40), so the additions take 1.05 and 0.79 points
+off the two rails, and C meets the working goal of 2.5% on both. The 1.25 GHz grade reads 2.96% on VDD at the
+same array with revision A's grid, and a later release of it can take the same two additions, which need no
+change outside the grid script's settings. The early analysis read 0.06 point below sign-off on VDD and 1.14
+points above it on VSS, whose worst early point lies in the north band, 36 um above the highest VSS row.
+
+First run and fixes
+-------------------
+
+The first run (r39) synthesized the 1.3 RTL at 851 ps and placed it on the floorplan above, with scan flops, the
+clock gate, derates and uncertainty, and took it through routing. Behind the tree and at global routing only the
+handshake failed in the layout tool's timing (-9.2 and -8.8 ps, 114 ps inside the block), and sign-off's slack check
+passed every item (setup +1.7 ps, hold +4.5 ps). Global routing ended without overflow with 11 gcell edges over
+their adjusted capacity, against 82 in revision A and 560 in revision B. Sign-off read 1.96% of drop on VDD and
+1.46% on VSS. One scan link in the walker strip was 5 ps over the slew limit, and the router left two VDD-to-VSS
+shorts on M6, where the new pairs across the replacement arrays met core straps.
+
+Each fix went to its cause, judged at placement or behind the tree. No sizing, Vt, clock or RTL change was needed.
+
+==================================  ===========================================================  ==================
+Fix                                 Reason                                                       Run
+==================================  ===========================================================  ==================
+M6 pairs moved off the core straps  The pairs across the replacement arrays overlapped core      r40
+                                    M6 straps of the other rail; each pair now moves along its
+                                    array, one site row at a time, until it clears them
+Reset tree out of the credit        Traced eight cells back from the credit counters' next       r40
+keep-out                            state, the keep-out reached the reset's buffers in bank 1's
+                                    way channels, and no group fitted within 30 um there
+Reserved channel rows freed         The rows that the floorplan keeps for the groups were held   r40
+                                    as occupied when the groups were placed
+Credit counters' region (dropped)   A region for the counters beside the handshake stopped the   r40
+                                    timing repair from buffering behind the tree (-88 ps at
+                                    global routing), so it was taken out
+==================================  ===========================================================  ==================
+
+With these fixes the record layout met every sign-off check (r40): setup +15.8 ps (``rsp_ready[2]`` to port 2's
+credit counter), hold +8.3 ps, the handshake +27.4 ps inside its 146 ps budget, clock slew 43.3 ps at the typical
+corner and port skew 21.1 ps. Global routing ended without overflow, with 20 gcell edges over their adjusted
+capacity before its repair and 19 after it (revision A 82, revision B 560), and the router with no violation.
+
+Spare groups
+------------
+
+Revision C keeps release 1.2's groups, their twelve cells, the 20 um grid, the 30 um channel pitch, the 25 um
+register reach and the 10 um keep-outs around the handshake and the credit counters, placed as the 1.25 GHz grade
+places them. Revision B's strip rule does not apply: C's south band starts at the core edge, so the bank arbiter,
+S1, the port buffers and the maintenance unit get groups. The credit counters' keep-out leaves out the reset's
+distribution, the cells fed only from the reset pins, the synchronizers' outputs and ``test_mode``, which reach
+every register. The flow placed 96 groups, 32 of them in the way
+channels (four in each stretch, the largest gap 21.4 um) and 9 with a control-clock flop, and the chains hold 1,193
+and 1,194 flops. The largest distance from a standard cell to the nearest spare of a type, over the nine types, is
+given by region in the following table (spare check, r40), with revision A's of release 1.2.
+
+================  ===============  ===============
+Region            Revision A (um)  Revision C (um)
+================  ===============  ===============
+Way channels      17.2 to 20.9     13.4 to 15.0
+North band        17.8 to 19.1     17.1 to 18.7
+Walker strip      25.4 to 26.3     19.6 to 20.7
+South band        40.7 to 43.4     24.2 to 24.9
+East leg, column  43.8 to 46.1     38.6 to 40.6
+Other rows        58.2 to 60.1     36.6 to 37.6
+================  ===============  ===============
+
+The east column's reach is set by the cells east of the context arrays, whose grid points lie on the arrays. The
+other rows are the gaps between the regions, the row gap between slice rows 2 and 3 among them.
+
+Area and utilization
+--------------------
+
+The floorplan check reads the placed and the routed database against the rectangular core of 58,512 um\ :sup:`2`,
+with 67% placed as the ceiling. The routed database is held to the placed figure, read from the placed check, and
+its routed share is printed beside it. The record layout's content is given in the following table with release
+1.0's revision A (r17) and the 1.25 GHz grade (r37).
+
+=========================  ==================  ==================  ==================
+Item                       Revision A, 1.0     1.25 GHz grade      Revision C (r40)
+=========================  ==================  ==================  ==================
+Core (um2)                 66,581              66,581              58,512
+Placed content (um2)       38,467              38,602              38,567
+Utilization, placed        57.78%              57.98%              65.91%
+Routed content (um2)       39,307              39,290              39,346
+Utilization, routed        59.0%               59.0%               67.2%
+=========================  ==================  ==================  ==================
+
+Revision C's placed content includes 105 um\ :sup:`2` of spares.
+
 Deviations from the architecture plan
 =====================================
 
@@ -1393,6 +1590,11 @@ Spare flop clocks of the         The clock of the nearest register, and the     
 1.25 GHz grade                   control clock where a control register marks   for each flop. In shift mode both clocks pass
                                  the flop; a control flop may stand between     the open gate, and hold is repaired on the
                                  core flops in a chain                          links.
+Credit counters' keep-out in     The counters' registers and the gates within   Traced through it, the keep-out reached the
+revision C                       eight cells of their next state, the reset's   reset's buffers in a way channel and left no
+                                 distribution left out (the gates within        room for a group within 30 um (r40).
+                                 eight cells in the architecture plan,
+                                 section 12)
 ===============================  =============================================  ===============================================
 
 The first five rows answer findings R14 to R18 of the Karonga-IOMMU design review, which lists each case with its
