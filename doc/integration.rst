@@ -7,7 +7,7 @@ Karonga-IOMMU integration notes
 Block
 =====
 
-Karonga-IOMMU is delivered as one hard block, ``iommu``, for each host bridge. It comes in two revisions. Revision A
+Karonga-IOMMU is delivered as one hard block, ``iommu``, for each host bridge. It comes in three revisions. Revision A
 is an L, a bounding box of 308 x 240 um whose northeast corner of 77 x 80 um is left for the host bridge's ordering
 block. Revision B is the same block less a full-width strip of 21 um along the south edge, which is given to the
 root-port block. Both revisions have the same netlist, macros and pins, except that the south pins of revision B
@@ -17,7 +17,8 @@ Release 1.1 delivers both revisions with ECO 1, which adds the access type to th
 at the pins (section 12). Release 1.2 adds ECO 2, groups of spare cells for fixes in metal only, and changes
 nothing at the pins either (sections 13 and 14). Release 1.3 adds ECO 3, an interrupt for a completed context write,
 in metal only (section 15). Release 1.4 adds a 1.25 GHz grade of revision A with the same outline and pins
-(section 16).
+(section 16). Release 1.5 adds revision C, the block in a rectangle of 272 x 219 um with its responses on the east
+edge (section 17).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
 Karonga-IOMMU design plan, whose section 12 describes revision B, section 13 ECO 1 and section 14 ECO 2. Both
@@ -838,3 +839,164 @@ AXI4-Lite outputs    hold   -0.79 to -1.48      -1.04 to -1.57      -1.04 to -1.
 
 ``rst_n`` reaches six outputs, ``rsp_valid[0]`` to ``[3]``, ``mem_arvalid`` and ``mem_rready``, through the reset
 gates that close the handshakes. Its arcs in the models read 5.6 to 7.3 ps longer than the block's paths.
+
+Revision C
+==========
+
+Release 1.5 adds revision C, the block in a rectangular slot of 272 x 219 um for a host bridge that places the
+ordering block beside the block's east edge. Its function and registers are those of release 1.3, version 0x03, and
+``ID`` does not tell the revisions apart. It is a layout of its own, implemented again from synthesis at 851 ps, so
+its netlist, clock tree, spares and timing differ from revision A's. Its ports, clocks, resets, modes and timing
+budgets at the boundary are those of sections 2, 3, 4 and 7.
+
+Outline and frame
+-----------------
+
+Revision C has its own frame, with its origin at its south-west corner. The die runs from (0, 0) to (272, 219) um
+and the core from (1.08, 1.08) to (270.92, 217.92) um. Its abstract has SIZE 272 BY 219 and ORIGIN 0 0, with
+obstructions on M1 to M9 over the whole outline. There is no notch and no strip: the ordering block stands beside
+the east edge, and every edge carries pins. Signals use M1 to M7, and M8 and M9 carry only the grid, as in the
+other revisions.
+
+Pins
+----
+
+Each interface stands on one edge, as the following table gives it from C's final DEF (r40). Positions are pin
+centres. Every signal pin is 0.024 um wide and 0.084 um deep and touches its edge. The full table of every pin's
+layer and shape is ``c/pins_revision_c.tsv``, written by ``make c_pin_table`` from the final DEF.
+
+============================  ====  =====  ======  ==========================
+Interface                     Pins  Layer  Edge    Position (um)
+============================  ====  =====  ======  ==========================
+Requests (``req_``), grouped  12    M5     South   y 0.04, x 129.4 to 142.6
+Requests (``req_``), others   208   M5     South   y 0.04, x 152.2 to 220.8
+Responses (``rsp_``)          208   M4     East    x 271.96, y 104.9 to 180.0
+AXI4 read (``mem_``)          332   M4     West    x 0.04, y 2.0 to 214.0
+AXI4-Lite (``csr_``)          107   M5     North   y 218.96, x 3.7 to 241.0
+Clock, resets, test           38    M5     North   y 218.96, x 2.0 to 224.5
+``VDD``, ``VSS``              2     M9     Whole   Section 17.3
+============================  ====  =====  ======  ==========================
+
+The grouped request pins are ``req_valid[p]``, ``req_page[p*36]`` and ``req_ready[p]`` of the four ports on a
+1.2 um pitch, centred on x 136 um at the middle of the south edge, with the handshake's gates beside them. The
+response pins of the four ports are interleaved over their span, each placed toward its cells. The clock, reset and
+test pins stand at the following positions on the north edge.
+
+===========================  ================
+Pin                          x (um)
+===========================  ================
+``scan_in[0]`` to ``[15]``   2.03 to 3.47
+``scan_en``                  3.56
+``scan_out[0]`` to ``[15]``  132.68 to 144.88
+``clk``                      133.26
+``rst_n``                    133.55
+``ctl_rst_n``                154.48
+``test_mode``                159.37
+``ctl_clk_en``               224.46
+===========================  ================
+
+Power
+-----
+
+The block is analysed with the bump array of section 5.1 kept on revision C's own origin: pads of 16 um on a 50 um
+pitch, the two rails offset by half a pitch. Only pads that lie wholly over the rectangle are used, as the following
+table gives them, with i and j counting from 0.
+
+======  =====  ===========================  ========================  ============  ================
+Rail    Pads   Centre (um)                  Pads used                 Feed points   Current per pad
+======  =====  ===========================  ========================  ============  ================
+VDD     20     (35.5 + 50 i, 47.5 + 50 j)   i = 0 to 4, j = 0 to 3    360           17.9 mA
+VSS     24     (10.5 + 50 i, 22.5 + 50 j)   i = 0 to 5, j = 0 to 3    432           15.0 mA
+======  =====  ===========================  ========================  ============  ================
+
+Each pad feeds every M9 strap of its rail under it at points 2 um apart (``signoff/iommu_c_bumps.toml``). Besides
+revision A's grid, C has M9 straps of both rails at half pitch from the core edge to y 60 um, under the VDD row at
+y 47.5 um, and two more M6 pairs across each replacement array (design plan, section on revision C). The current per
+pad is the workload's power of 251.2 mW at 0.7 V shared equally. Sign-off's static drop, with ideal sources at the
+feed points, and what remains of the 3% for the path outside the block are given in the following table (r40).
+
+======  ======================  ======================  ===========================================
+Rail    Drop in the block       Left for the chip       Worst point
+======  ======================  ======================  ===========================================
+VDD     1.96% (13.7 mV)         1.04% (7.3 mV)          Replacement array of bank 1, (168.4, 22.1)
+VSS     1.46% (10.2 mV)         1.54% (10.8 mV)         Replacement array of bank 0, (83.4, 21.7)
+======  ======================  ======================  ===========================================
+
+Clock tree and spares
+---------------------
+
+The clock tree figures and reference latencies of revision C are given in the following table with revision A's
+of release 1.3 (r32, r40 and C's views). The reference latencies are the arrivals at the budgets' reference register
+with the block's derates, late for setup and early for hold, as section 10.2 uses them.
+
+=======================================  =========================  =========================  ==========
+Figure                                   Revision A, 1.3            Revision C                 Limit
+=======================================  =========================  =========================  ==========
+Reference latency of ``clk``, late and   266.0, 230.3               253.6, 220.2
+early, SS (ps)
+Reference latency of ``clk``, TT (ps)    206.5, 178.8               194.0, 169.3
+Reference latency of ``clk``, FF (ps)    173.9, 151.0               162.5, 141.7
+Reference latency of ``ctl_clk``, late   270.1, 234.7               251.7, 220.2
+and early, SS (ps)
+Reference latency of ``ctl_clk``, TT     210.5, 183.3               193.0, 169.2
+(ps)
+Reference latency of ``ctl_clk``, FF     178.0, 155.3               161.4, 141.6
+(ps)
+Clock slew at register pins, typical     53.8                       43.3                       60
+corner (ps)
+Port register skew, slow corner (ps)                                21.1                       42.6
+=======================================  =========================  =========================  ==========
+
+C's reference latencies are 10 to 18 ps shorter than revision A's, so a chip that balances its partner registers to
+the block must use C's figures.
+
+Revision C holds 96 spare groups of the twelve cells of release 1.2, 9 of them with a control-clock flop, placed by
+its own flow before the clock tree. Their flops are clock sinks among registers and sit in the scan chains, which
+hold 1,193 and 1,194 flops. The reach of each region is given in the design plan's section on revision C. A
+metal-only fix on C uses these groups as on revision A, with C's own spare report.
+
+Views and models
+----------------
+
+``make c_views`` writes C's views into ``build/iommu_c/views``, named as section 10 gives, with the release's SDC at
+851 ps, and reads them back in OpenROAD (every item passes, the abstract 272 x 219 um with 905 pins). The models are
+used as section 10.2 asks, with C's reference latencies above. Each model carries a guard band of 5.0 ps on every
+check and delay arc, against 1.5 ps for revision A, since with 1.5 ps C's output hold read up to 3.2 ps optimistic.
+The error of every port of C's models against the routed block, as the least and the most pessimistic over the
+interface's ports, is given in the following table (ps, negative where the model is pessimistic).
+
+===================  =====  ==================  ==================  ==================
+Interface            Check  SS                  TT                  FF
+===================  =====  ==================  ==================  ==================
+Request inputs       setup  -5.29 to -17.80     -5.33 to -16.22     -5.33 to -15.86
+Request inputs       hold   -4.32 to -20.23     -4.40 to -17.07     -4.48 to -14.78
+``req_ready``        setup  -5.26 to -5.89      -5.30 to -5.91      -5.29 to -5.94
+``req_ready``        hold   -4.30 to -4.47      -4.40 to -4.55      -4.44 to -4.60
+``rsp_ready``        setup  -10.30 to -18.73    -10.98 to -19.05    -12.04 to -20.23
+``rsp_ready``        hold   -7.84 to -8.65      -8.09 to -8.61      -7.84 to -8.13
+Response outputs     setup  -8.33 to -12.60     -8.42 to -12.01     -8.13 to -11.51
+Response outputs     hold   -0.16 to -0.56      -0.67 to -1.00      -1.36 to -1.62
+AXI4 read inputs     setup  -10.24 to -10.61    -10.98 to -11.31    -11.97 to -14.26
+AXI4 read inputs     hold   -7.81 to -12.74     -8.10 to -11.16     -7.84 to -10.58
+AXI4 read outputs    setup  -8.25 to -12.76     -8.40 to -12.03     -8.04 to -11.19
+AXI4 read outputs    hold   -0.32 to -0.57      -0.77 to -1.11      -1.42 to -1.72
+AXI4-Lite inputs     setup  -29.38 to -35.29    -25.70 to -31.22    -24.27 to -29.12
+AXI4-Lite inputs     hold   -27.07 to -37.08    -22.88 to -34.16    -20.20 to -32.75
+AXI4-Lite outputs    setup  -7.98 to -8.97      -8.28 to -8.91      -7.99 to -8.47
+AXI4-Lite outputs    hold   -0.12 to -0.81      -0.74 to -1.12      -1.36 to -1.62
+``ctl_clk_en``       setup  -10.94 to -11.34    -11.98 to -12.43    -12.86 to -13.29
+``ctl_clk_en``       hold   -8.66 to -8.90      -8.99 to -9.32      -8.99 to -9.36
+===================  =====  ==================  ==================  ==================
+
+``rst_n`` reaches ten outputs, ``rsp_valid[0]`` to ``[3]``, ``req_ready[0]`` to ``[3]``, ``mem_arvalid`` and
+``mem_rready``, through the reset gates that close the handshakes. Its arcs in the models read 7.6 to 14.1 ps longer
+than the block's paths.
+
+Known weaknesses of revision C
+------------------------------
+
+* The response pins of the four ports crowd 75 um of the east edge, y 104.9 to 180.0 um, at a mean pitch of
+  0.36 um, interleaved between ports, where the pin placer put them toward their cells. The chip's routing to them
+  must reach that stretch.
+* The models carry a 5.0 ps guard band, so every arc is that much more pessimistic than revision A's.
+* The SRAM, power and drop caveats of section 9 apply to revision C as to the others.

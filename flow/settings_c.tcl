@@ -64,3 +64,10 @@ set array_m6_pairs 1
 set spare_groups   1
 set spare_guard_reset   0
 set spare_reserved_free 1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# With the release's guard band of 1.5 ps, C's models read the hold of the
+# output ports up to 3.2 ps optimistic against the routed block.
+set view_guard     5.0
