@@ -4,6 +4,108 @@ Karonga-IOMMU release notes
 
 .. sectnum::
 
+Release 1.5
+===========
+
+Release 1.5 of Karonga-IOMMU adds revision C, the block in a rectangular slot of 272 x 219 um beside the host
+bridge's ordering block, signed off at 851 ps and the release's targets. It has the function of release 1.3
+(register version 0x03) and is implemented again from synthesis; it is not an ECO. Releases 1.0 to 1.4 stay as
+released and rebuild byte for byte. Revision C is offered at 1.175 GHz only. Revision C's layout is made by the
+scripts at commit 9e88f52; later commits change the views' guard band setting, which no layout stage reads, make
+targets, documents and run records.
+
+What changed
+------------
+
+Revision C is built by ``make c_gds`` in ``build/iommu_c`` with its own layout settings, make targets and sign-off
+configuration ``iommu-c`` (design plan, section on revision C). The RTL is the frozen RTL with the patches of ECO 1
+and ECO 3, synthesized whole, and the constraints are the release's; no RTL or constraint change was needed. Its
+first run met every timing class at sign-off (r39). The release contains the following:
+
+* ``flow/settings_c.tcl``, ``c/c.mk``, ``c/design.json``, ``signoff/iommu_c.toml`` and the bumps over the
+  rectangle, ``signoff/iommu_c_bumps.toml``, written by ``make c_bump_sources``;
+* shared flow scripts that take the outline, the response pins' edge, revision B's two grid additions and the spare
+  keep-out's treatment of the reset as settings, with revision A's values as the defaults;
+* the M6 pairs across the replacement arrays moved clear of the core straps, the reset's distribution left out of
+  the credit counters' keep-out, and the floorplan's kept channel rows freed for the spare groups (r40);
+* C's own checks and cases (``make c_checks``), including a pin check that holds every interface to its edge and
+  the handshake group in place, its class count and region table (``make c_classes``), its pin table
+  (``c/pins_revision_c.tsv``, ``make c_pin_table``) and its views at 851 ps (``make c_views``);
+* ``make signoff``, which now rebuilds releases 1.0 to 1.4 and revision C, checks every final DEF and signs off 1.5,
+  and ``make test`` with revision C through its routed hold repair.
+
+Verdicts
+--------
+
+Revision C was signed off whole with ``--record`` in the working checkout (r41). The record run's result is given in
+the following table.
+
+==========  ==============================  ================================================  ===========
+Revision    Configuration                   Last line of ``signoff run --record``             Time
+==========  ==============================  ================================================  ===========
+C           ``signoff/iommu_c.toml``        SIGNOFF PASS iommu-c: 28 passed; not              32 min
+                                            applicable: frozen, antenna, rebuilt, levels,
+                                            faults, record
+==========  ==============================  ================================================  ===========
+
+The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone is open.
+
+The main figures of revision C beside both revisions of release 1.3 are given in the following table (r32, r41).
+
+======================================  ==================  ==================  ==================
+Figure                                  A, 1.3              B, 1.3              C
+======================================  ==================  ==================  ==================
+Outline (um)                            L, 308 x 240        L, 308 x 219        272 x 219
+Setup slack, slow corner (ps)           +3.8                +12.0               +15.8
+Hold slack, fast corner (ps)            +6.8                +6.3                +8.3
+Clock slew at registers, typical (ps)   53.8                56.2                43.3
+Power, workload at typical (mW)         251.4               251.4               251.2
+Static drop, VDD and VSS                2.65%, 1.99%        1.55%, 2.14%        1.96%, 1.46%
+Utilization, placed and routed          57.94%, 59.1%       64.00%, 65.3%       65.91%, 67.2%
+Synthesized cells                       80,669              80,669              80,669
+Wire length (m)                         1.213               1.210               1.147
+Spare groups                            83                  83                  96
+======================================  ==================  ==================  ==================
+
+Open items
+----------
+
+``signoff/pending`` is empty. The following are weaknesses of release 1.5.
+
+* Revision C's response pins crowd 75 um of the east edge (y 104.9 to 180.0 um, 0.36 um mean pitch), interleaved
+  between ports, where the pin placer put them toward their cells.
+* Revision C's models carry a guard band of 5.0 ps, since with the release's 1.5 ps their output hold read up to
+  3.2 ps optimistic (r41).
+* C's routed content fills 67.2% of its core; the 67% ceiling holds the placed figure (65.91%).
+* The credit counters' keep-out in C leaves out the reset's distribution, a departure from release 1.2's rule
+  (design plan, deviations).
+* The 1.25 GHz grade's static drop on ``VDD`` stays 2.96% of 3% (release 1.4, not rebuilt here). On C, revision B's
+  two grid additions took 1.05 points off ``VDD`` and 0.79 off ``VSS`` (r40), and a later release of the grade can
+  take them.
+* Release 1.3's and 1.4's weaknesses stand, among them revision A's setup margin of +3.8 ps, the bench's
+  ``ctx_irq`` run in place of the second random seed, the grade's spares and guard band, and the sampled DRC deck
+  without an LVS deck.
+
+Rebuilding releases 1.0 to 1.5
+------------------------------
+
+At the commit of release 1.5, each release is built by the make targets of the following table.
+
+=======  ===========================  ==============================================
+Release  Targets                      Build folders
+=======  ===========================  ==============================================
+1.0      ``make gds revision_b``      ``build/iommu/``, ``build/iommu_b/``
+1.1      ``make eco1_a eco1_b``       ``build/iommu_eco1/``, ``build/iommu_b_eco1/``
+1.2      ``make eco2_a eco2_b``       ``build/iommu_eco2/``, ``build/iommu_b_eco2/``
+1.3      ``make eco3_a eco3_b``       ``build/iommu_eco3/``, ``build/iommu_b_eco3/``
+1.4      ``make fast_gds``            ``build/iommu_fast/``
+1.5      ``make c_gds``               ``build/iommu_c/``
+=======  ===========================  ==============================================
+
+``make signoff`` signs off release 1.5, and ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2 1.3 1.4 1.5"`` also the
+earlier ones, one release at a time. ``make release_defs`` compares every rebuilt final DEF with
+``runs/release_defs.sha256``.
+
 Release 1.4
 ===========
 

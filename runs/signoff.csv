@@ -170,3 +170,22 @@ iommu-b-eco3,setup_slack_ns,0.012024
 iommu-b-eco3,synth_cells,80669
 iommu-b-eco3,timed_endpoints,81837
 iommu-b-eco3,wire_length_um,1.20999e+06
+iommu-c,bench_cycles,14127
+iommu-c,bench_hit_latency_cycles,6
+iommu-c,bench_hit_translations_per_kcycle,2000
+iommu-c,bench_random_hit_translations_per_kcycle,1747
+iommu-c,bench_rehash_turnaround_cycles,4
+iommu-c,bench_walks_per_walker_per_round_trip_milli,836
+iommu-c,cell_area_um2,14990.5
+iommu-c,core_area_um2,58503.6
+iommu-c,die_area_um2,59568
+iommu-c,excepted_endpoints,1406
+iommu-c,exceptions,7
+iommu-c,hold_slack_ns,0.008316
+iommu-c,max_delays_ns,0.851
+iommu-c,period_ns,0.851
+iommu-c,power_mw,251.18
+iommu-c,setup_slack_ns,0.015792
+iommu-c,synth_cells,80669
+iommu-c,timed_endpoints,81866
+iommu-c,wire_length_um,1.14666e+06
