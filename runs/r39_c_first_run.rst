@@ -38,6 +38,18 @@ Walkers, miss handler  6,324, -372.2 ps            0                    0       
 Other internal         197, -217.5 ps              0                    0                    0
 =====================  ==========================  ===================  ===================  ==========
 
+The worst path of each class at placement ran as follows (``classes/placement.tsv.paths`` holds each in full)::
+
+   handshake             req_page[108] to req_ready[0]
+   response credits      rsp_ready[1] to g_rsp[1].u_rsp_port.rsp_ppage[6]
+   request inputs        req_page[72] to u_bank_arbiter.s1_sid[12]
+   AXI4 port             rst_n to mem_arvalid
+   other ports           rst_n to u_mem_read_port.above_last[3]
+   S3                    u_lookup_pipe_0.u_context.u_macro/rd_out[2] to u_lookup_pipe_0.s3_data[16]
+   other SRAM paths      u_maintenance.mop_kind[1] to u_lookup_pipe_0.u_tag_way_6.u_macro/wd_in[18]
+   walkers, miss handler g_rsp[1].u_rsp_port.wq_ready to u_miss_handler.dr_ppage[21]
+   other internal        u_lookup_pipe_0.s2_page[35] to u_lookup_pipe_0.s3_data[8]
+
 The sign-off column is ``signoff run signoff/iommu_c.toml --only slack,electrical`` on the routed layout
 (``build/signoff/c_first``)::
 
@@ -91,15 +103,15 @@ Placed                38,472.1      65.75
 
 The spare groups of release 1.2 add about 105 um2 (0.18 point). By region (``make c_regions``):
 
-============  ==========================  ==========  ==========  =========
-Region        Box (um)                    Cells (um2)  Macros      Density
-============  ==========================  ==========  ==========  =========
-Walker strip  0 to 40, 0 to 208           2,600.1     0           31.7%
-South band    40 to 210, 0 to 26          2,041.6     175.6       48.4%
-Way rows      40 to 210, 26 to 208        3,089.9     22,471.7    38.5%
-North band    0 to 210, 208 to 219        828.1       0           36.1%
-East column   210 to 272, 0 to 219        5,556.8     1,404.5     46.3%
-============  ==========================  ==========  ==========  =========
+============  ==========================  ============  ============  =========
+Region        Box (um)                    Cells (um2)   Macros (um2)  Density
+============  ==========================  ============  ============  =========
+Walker strip  0 to 40, 0 to 208           2,600.1       0             31.7%
+South band    40 to 210, 0 to 26          2,041.6       175.6         48.4%
+Way rows      40 to 210, 26 to 208        3,089.9       22,471.7      38.5%
+North band    0 to 210, 208 to 219        828.1         0             36.1%
+East column   210 to 272, 0 to 219        5,556.8       1,404.5       46.3%
+============  ==========================  ============  ============  =========
 
 Density counts cells and taps over the region's area less its macros.
 
@@ -107,7 +119,22 @@ Congestion and drop
 ===================
 
 Global routing ended without overflow. It left 11 gcell edges over their adjusted capacity before the repair and
-9 after it, all with free tracks, against 82 in revision A and 560 in revision B.
+9 after it, all with free tracks, against 82 in revision A and 560 in revision B. The congestion report
+(``reports/congestion.rpt``) places them in bank 0's second way channel and bank 1's first, and in the row gap
+between slice rows 2 and 3, where bank 0's results and the walker buses cross east::
+
+   gcell (um, lower left)   capacity  usage      where
+   (99.18, 78.09)           8         9          bank 0, second channel
+   (99.18, 85.50)           8         9          bank 0, second channel
+   (151.62, 86.64)          8         9          bank 1, first channel
+   (152.19, 86.64)          8         9          bank 1, first channel
+   (151.62, 91.20)          8         9          bank 1, first channel
+   (99.75, 111.72)          15        15         row gap
+   (99.18, 112.86)          27        27         row gap
+   (99.18, 113.43)          24        24         row gap
+   (98.04, 116.85)          23        24         row gap
+   (99.18, 119.70)          19        20         row gap
+   (143.07, 128.82)         8         9          bank 1, first channel
 
 Sign-off's power and ir checks ran on this layout (``build/signoff/c_first_ir``, 547 and 788 s)::
 

@@ -58,7 +58,9 @@ Classes of the record layout
 ``make c_classes`` counted, in the layout tool's timing: 6,608 failing endpoints at placement before repair, 4
 behind the tree (the handshake, -10.1 ps, 117.4 ps inside the block) and 6 at global routing (the handshake, -9.0
 ps and 115.5 ps inside the block, and two miss handler endpoints at -3.2 ps). Sign-off meets all of them. The
-region table is that of r40.
+region table is that of r40. After its repair, global routing left 19 gcell edges over their adjusted capacity,
+each one track over. Its report (``reports/congestion_repaired.rpt``) lists nine spots, seven in the row gap between
+slice rows 2 and 3 at x 98 to 121 um and two in bank 0's second way channel (x 106.6 to 108.3 um, y 82 and 108 um).
 
 Views
 =====
@@ -81,15 +83,17 @@ Figure                               A, 1.3 (r32)    B, 1.3 (r32)    C (r41)
 ===================================  ==============  ==============  ==============
 Setup slack, slow corner             +3.8 ps         +12.0 ps        +15.8 ps
 Hold slack, fast corner              +6.8 ps         +6.3 ps         +8.3 ps
-Handshake inside the block           142 ps          not recorded    115.5 ps
+Handshake inside the block           144.3 ps        128.4 ps        115.5 ps
 Power on the workload run            251.37 mW       251.38 mW       251.18 mW
 Static drop, worst rail              2.65%           2.14%           1.96%
 Utilization, placed                  57.94%          64.00%          65.91%
-SLVT share                           15.03%          not recorded    14.62%
+SLVT share                           15.03%          15.03%          14.62%
 Synthesized cells                    80,669          80,669          80,669
 Wire length                          1.213 m         1.210 m         1.147 m
 ===================================  ==============  ==============  ==============
 
-Revision A's and B's utilization counts release 1.2's spare area file (r32). Revision A's handshake time is release
-1.3's at global routing; the layout tool's figures of the three are comparable, sign-off's are not recorded for
-the time inside the block.
+Revision A's and B's utilization counts release 1.2's spare area file (r32). The handshake's time inside the block
+is the layout tool's at global routing, by ``scripts/handshake_path.tcl`` on each revision's global-routing
+database: release 1.0's for revision A (ECOs 1 to 3 kept the handshake's slack to 0.1 ps), release 1.3's for
+revision B, and C's own; the three ran in this session. Revision B's SLVT share was read by the SLVT check on its
+final database of release 1.3 in this session; revision A's is r32's.

@@ -25,12 +25,13 @@ the release note.
 | Die area | A 73,920 um2 box, C 59,568 um2 | 308 x 240 um L | 308 x 219 um L | 272 x 219 um | sign-off |
 | Clock period | 851 ps | 851 ps | 851 ps | 851 ps | sign-off |
 | Setup (slow), hold (fast) | at least 0 | +3.8 ps, +6.8 ps | +12.0 ps, +6.3 ps | +15.8 ps, +8.3 ps | sign-off, r32, r41 |
+| Request handshake inside the block, layout tool at global routing | budget 146 ps | 144.3 ps | 128.4 ps | 115.5 ps | r41 |
 | Clock slew at registers, typical | at most 60 ps | 53.8 ps | 56.2 ps | 43.3 ps | sign-off, r32, r41 |
 | Static drop, VDD and VSS | at most 3% each | 2.65%, 1.99% | 1.55%, 2.14% | 1.96%, 1.46% | sign-off, r21, r22, r41 |
 | Power, workload at typical | | 251.4 mW | 251.4 mW | 251.2 mW | sign-off, r32, r41 |
 | Utilization, placed and routed | result; C 67% placed ceiling | 57.94%, 59.1% | 64.00%, 65.3% | 65.91%, 67.2% | floorplan check, r32, r41 |
 | Gcell edges over adjusted capacity | no overflow | 82 | 560 | 19 | global routing, r17, r19, r40 |
-| Synthesized cells, SLVT share | about 80,000, at most 28% | 80,669, 15.03% | 80,669 | 80,669, 14.62% | sign-off, SLVT check |
+| Synthesized cells, SLVT share | about 80,000, at most 28% | 80,669, 15.03% | 80,669, 15.03% | 80,669, 14.62% | sign-off, SLVT check, r32, r41 |
 | Wire length | | 1.213 m | 1.210 m | 1.147 m | sign-off, r32, r41 |
 | Spare groups, control-clock spare flops | 83 groups of release 1.2 | 83, 5 | 83, 5 | 96, 9 | spare check, r32, r41 |
 | Hit rate, hit latency, rehash turnaround | 2,000 per 1,000 cycles, 6, 6 cycles | 2,000, 6, 4 | 2,000, 6, 4 | 2,000, 6, 4 | bench, r32, r41 |
