@@ -54,7 +54,12 @@ C_ENV         = FUNC_SDC=$(abspath $(C_FUNC_SDC)) FLOW_GRADE=c RESULTS_DIR=$(abs
 C_REGIONS     = walker_strip 0 0 40 208 south_band 40 0 210 26 way_rows 40 26 210 208 north_band 0 208 210 219 \
                 east_column 210 0 272 219
 
-.PHONY: c_classes c_regions
+# Revision A's regions of release 1.0, from which C's were sized
+C_REGIONS_A   = strip 0 0 308 21 walker_strip 0 21 46 228 south_band 46 21 231 44 east_leg 231 21 308 160 \
+                east_channel 215.88 44 231 160 notch_channel 215.88 160 231 228 way_rows 46 44 215.88 228 \
+                north_band 0 228 231 240
+
+.PHONY: c_classes c_regions c_regions_a
 c_classes:
 	@mkdir -p $(C_DIR)/classes
 	@for entry in $(CLASS_STAGES); do \
@@ -79,6 +84,14 @@ c_regions: $(C_DIR)/3_place.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/region_table.tcl > $(C_DIR)/classes/regions.log 2>&1 \
 	  || { tail -5 $(C_DIR)/classes/regions.log; exit 1; }
 	@column -t $(C_DIR)/classes/regions.tsv
+
+c_regions_a: $(REVISION_A_DIR)/3_place.odb
+	@mkdir -p $(C_DIR)/classes
+	FUNC_SDC=$(abspath $(FUNC_SDC)) RESULTS_DIR=$(abspath $(C_DIR)/classes) REGION_DB=$(abspath $<) \
+	  REGIONS="$(C_REGIONS_A)" REGION_OUT=$(abspath $(C_DIR))/classes/regions_a.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) scripts/region_table.tcl > $(C_DIR)/classes/regions_a.log 2>&1 \
+	  || { tail -5 $(C_DIR)/classes/regions_a.log; exit 1; }
+	@column -t $(C_DIR)/classes/regions_a.tsv
 
 # ------------------------------------------------------------------------------
 # Pin table

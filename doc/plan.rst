@@ -1333,11 +1333,11 @@ two points above revision B. The outline binds, so utilization is a result, held
 
 The data flow is revision A's. Requests enter at the south, the banks fill the middle, the walkers and the read port
 hold the west, and results travel east to the response ports. Without the notch, revision A's east leg and notch
-channel become one full-height east column. The regions were sized from revision A's placed release 1.0
-(``scripts/region_table.tcl`` on its placement): each region of revision C takes the cell area of the regions of
-revision A that it replaces, and the strip's request port buffers join the south band. The following table gives
-that plan beside the density that revision C's placement reached. Densities are cell area over the region's area
-less its macros, taps apart.
+channel become one full-height east column. The regions were sized from revision A's placed release 1.0 (``make
+c_regions_a``, which runs ``scripts/region_table.tcl`` on its placement): each region of revision C takes the cell
+area of the regions of revision A that it replaces, and the strip's request port buffers join the south band. The
+following table gives that plan beside the density that revision C's placement reached. Densities are cell area
+over the region's area less its macros, taps apart.
 
 =============  ====================  ====================================  ==========  =========  ===========
 Region         Box (um)              Contents                              Cells,      Planned    Placed
@@ -1360,7 +1360,7 @@ East column    x 210 to 272, y 0 to  Both context arrays, miss handler,    5,457
 The walker strip gives 6 um of revision A's 46 um to the east column. At 46 um it would be 27% dense and the east
 column, 55 um wide, 51%. At 40 um both are near revision A's densities (31% for the strip, 46% for the east leg and
 its channels), and the banks move west by 6 um. The south band is 3 um taller than revision A's, since it also takes
-the request port buffers that revision A keeps in the strip, and the north band is 1 um lower.
+the request port buffers that revision A keeps in the strip, and the north band is 1 um shorter.
 
 Macros
 ------
@@ -1456,9 +1456,11 @@ Credit counters' region (dropped)   A region for the counters beside the handsha
 ==================================  ===========================================================  ==================
 
 With these fixes the record layout met every sign-off check (r40): setup +15.8 ps (``rsp_ready[2]`` to port 2's
-credit counter), hold +8.3 ps, the handshake +27.4 ps inside its 146 ps budget, clock slew 43.3 ps at the typical
-corner and port skew 21.1 ps. Global routing ended without overflow, with 20 gcell edges over their adjusted
-capacity before its repair and 19 after it (revision A 82, revision B 560), and the router with no violation.
+credit counter), hold +8.3 ps, the handshake 27.4 ps inside its budget of 146 ps, clock slew 43.3 ps at the
+typical corner and port skew 21.1 ps. The first run's slew miss on a scan link did not come back, with no fix of
+its own, once the spares changed the placement, and no electrical item missed. Global routing ended without
+overflow, with 20 gcell edges over their adjusted capacity before its repair and 19 after it (revision A 82,
+revision B 560), and the router with no violation.
 
 Spare groups
 ------------
@@ -1468,9 +1470,8 @@ register reach and the 10 um keep-outs around the handshake and the credit count
 places them. Revision B's strip rule does not apply: C's south band starts at the core edge, so the bank arbiter,
 S1, the port buffers and the maintenance unit get groups. The credit counters' keep-out leaves out the reset's
 distribution, the cells fed only from the reset pins, the synchronizers' outputs and ``test_mode``, which reach
-every register. The flow placed 96 groups, 32 of them in the way
-channels (four in each stretch, the largest gap 21.4 um) and 9 with a control-clock flop, and the chains hold 1,193
-and 1,194 flops. The largest distance from a standard cell to the nearest spare of a type, over the nine types, is
+every register. The flow placed 96 groups, 32 of them in the way channels (four in each stretch, the largest gap
+21.4 um) and 9 with a control-clock flop, and the chains hold 1,193 and 1,194 flops. The largest distance from a standard cell to the nearest spare of a type, over the nine types, is
 given by region in the following table (spare check, r40), with revision A's of release 1.2.
 
 ================  ===============  ===============
