@@ -44,9 +44,9 @@ help:
 	@echo "make test        what CI runs: the function checks beside revision A's flow to routing with its checks, early"
 	@echo "                 sign-off and equivalence, revision B with the pin comparison, ECO 1 on revision A with its"
 	@echo "                 clock case, ECO 2 on revision A with its routed, floorplan and spare checks and equivalence,"
-	@echo "                 ECO 3 on revision A with its equivalence and spare checks, the 1.25 GHz grade and revision C"
-	@echo "                 to their routed hold repair with their routed checks and proofs, and the rebuilt DEFs"
-	@echo "                 against the signed-off ones"
+	@echo "                 ECO 3 on revision A with its equivalence and spare checks, revision C to its routed hold"
+	@echo "                 repair with its routed check, proof and early sign-off, and the rebuilt DEFs against the"
+	@echo "                 signed-off ones (the 1.25 GHz grade's layout is left to make signoff)"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutants checks (RTL and bench only)"
 	@echo "make synth | floorplan | place | cts | route | gds | picture    flow stages of revision A"
 	@echo "make revision_b | picture_b    revision B, cut from revision A's routed layout"
@@ -90,15 +90,16 @@ function_c: c_sources
 
 # CI: the function checks run beside the layout chain, which builds revision
 # A, revision B, and ECO 1, ECO 2 and ECO 3 on revision A, two targets at a
-# time, and the 1.25 GHz grade and revision C through their routed hold
-# repair. Revision A and ECO 2 and ECO 3 on it get the equivalence proof and
-# their own checks, the grade and revision C their routed checks and proofs,
-# and revision C sign-off's early checks; revision B and ECO 1 are held to
-# their signed-off DEFs. The function checks call the command directly, so that no
+# time, and revision C through its routed hold repair. Revision A and ECO 2
+# and ECO 3 on it get the equivalence proof and their own checks, revision C
+# its routed check, proof and sign-off's early checks; revision B and ECO 1
+# are held to their signed-off DEFs. The 1.25 GHz grade's layout chain, which
+# took CI to 34 minutes beside C's, is left to make signoff, which rebuilds it
+# and checks its DEF; its function checks stay. The function checks call the command directly, so that no
 # two makes share a stamp.
 TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b compare_pins eco1_a \
   eco1_clock_case eco2_a check_flow_eco2_a equivalence_eco2_a check_floorplan_eco2_a check_spares_eco2_a \
-  check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a fast_ci c_ci
+  check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a c_ci
 TEST_DEFS   = build/iommu/6_final.def build/iommu_b/6_final.def build/iommu_eco1/6_final.def build/iommu_eco2/6_final.def \
   build/iommu_eco3/6_final.def
 

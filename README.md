@@ -79,12 +79,12 @@ It runs the sign-off command's function checks (with the lock, design and bench 
 1.25 GHz grade and revision C) beside the layout chain, two targets at a time: revision A's flow to detailed routing
 with its routed, floorplan, scan shift, early and equivalence checks, revision B with the pin comparison, ECO 1 on
 revision A with its clock case, ECO 2 on revision A with its routed, floorplan and spare checks, ECO 3 on revision A
-with its equivalence proof and spare check, and the 1.25 GHz grade and revision C through detailed routing and their
-routed hold repair with their routed checks and equivalence proofs, and revision C's early sign-off checks. The
-rebuilt DEFs of revision A, revision B, and the three ECOs on revision A must equal the signed-off ones. CI leaves
-out revision B with the ECOs, the fill and final databases of the grade and of C, the whole sign-off, the proof of
-ECO 3's cell list, the paths, the hand-off views and the other own checks, which `make signoff` runs, and the mutant
-proofs and protocol models, which run by hand.
+with its equivalence proof and spare check, and revision C through detailed routing and its routed hold repair with
+its routed check, equivalence proof and early sign-off checks. The rebuilt DEFs of revision A, revision B, and the
+three ECOs on revision A must equal the signed-off ones. CI leaves out the 1.25 GHz grade's layout, which took CI
+from 25 to 34 minutes once revision C was in, revision B with the ECOs, C's fill and final database, the whole
+sign-off, the proof of ECO 3's cell list, the paths, the hand-off views and the other own checks, which `make
+signoff` runs, and the mutant proofs and protocol models, which run by hand.
 
 | Target | What it does |
 |---|---|
