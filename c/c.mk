@@ -59,7 +59,7 @@ C_REGIONS_A   = strip 0 0 308 21 walker_strip 0 21 46 228 south_band 46 21 231 4
                 east_channel 215.88 44 231 160 notch_channel 215.88 160 231 228 way_rows 46 44 215.88 228 \
                 north_band 0 228 231 240
 
-.PHONY: c_classes c_regions c_regions_a
+.PHONY: c_classes c_regions c_regions_a c_regions_case
 c_classes:
 	@mkdir -p $(C_DIR)/classes
 	@for entry in $(CLASS_STAGES); do \
@@ -84,6 +84,17 @@ c_regions: $(C_DIR)/3_place.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/region_table.tcl > $(C_DIR)/classes/regions.log 2>&1 \
 	  || { tail -5 $(C_DIR)/classes/regions.log; exit 1; }
 	@column -t $(C_DIR)/classes/regions.tsv
+
+# The table must stop when a region is left out and cells lie in none.
+c_regions_case: $(C_DIR)/3_place.odb
+	@mkdir -p $(C_DIR)/classes
+	@if $(C_ENV) REGION_DB=$(abspath $<) REGIONS="$(wordlist 1,20,$(C_REGIONS))" \
+	  REGION_OUT=$(abspath $(C_DIR))/classes/regions_case.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) scripts/region_table.tcl > $(C_DIR)/classes/regions_case.log 2>&1; then \
+	  echo "region_table.tcl accepted a list without the east column"; exit 1; fi
+	@grep 'region_table.tcl: [0-9]* cells lie in no region' $(C_DIR)/classes/regions_case.log \
+	  || { echo "region_table.tcl failed for another reason"; tail -3 $(C_DIR)/classes/regions_case.log; exit 1; }
+	@echo "region_table.tcl refuses a region list that leaves cells out"
 
 c_regions_a: $(REVISION_A_DIR)/3_place.odb
 	@mkdir -p $(C_DIR)/classes
@@ -119,9 +130,10 @@ c_bump_sources: $(C_DIR)/6_final.def
 # database stops the check.
 C_CHECKS        = c_check_flow c_check_floorplan c_scan_shift c_check_slvt c_unknowns c_early_ir c_equivalence \
                   c_clock_slew c_check_spares c_check_pins
-C_CASES         = c_check_floorplan_case c_early_ir_case c_clock_slew_case c_check_spares_case c_check_pins_case
+C_CASES         = c_check_floorplan_case c_early_ir_case c_clock_slew_case c_check_spares_case c_check_spares_credit_case \
+                  c_check_pins_case c_regions_case
 C_IN_FOLDER     = c_check_flow c_check_floorplan c_check_floorplan_case c_scan_shift c_check_slvt c_equivalence \
-                  c_check_spares c_check_spares_case
+                  c_check_spares c_check_spares_case c_check_spares_credit_case
 C_FINAL        ?= $(C_DIR)/6_final.odb
 C_SPEF         ?= $(C_DIR)/6_final.spef
 C_DEF          ?= $(C_DIR)/6_final.def
@@ -281,6 +293,19 @@ c_check_spares_case: $(C_FINAL)
 	  && grep '^FAIL spare_keepouts *[1-9][0-9]* cells below y 21.00 um' $(LOGS_DIR)/check_spares_case.log \
 	  || { echo "check_spares failed for another reason"; grep '^FAIL' $(LOGS_DIR)/check_spares_case.log; exit 1; }
 	@echo "check_spares rejects tests/cases/strip_rule_c.tcl on revision C"
+
+# With the reset's distribution left out, the keep-out must still refuse a
+# spare gate beside a credit counter register.
+c_check_spares_credit_case: $(C_FINAL)
+	@mkdir -p $(LOGS_DIR)
+	@if CHECK_DB=$(abspath $(C_FINAL)) SPARE_GROUPS_MIN=$(SPARES_MIN_A) CHECK_EDIT=$(abspath tests/cases/spare_by_credit.tcl) \
+	  $(LAYOUT_RUN) scripts/check_spares.tcl > $(LOGS_DIR)/check_spares_credit_case.log 2>&1; then \
+	  echo "check_spares accepted tests/cases/spare_by_credit.tcl"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(LOGS_DIR)/check_spares_credit_case.log)" -eq 1 \
+	  && grep '^FAIL spare_keepouts .* [1-9][0-9]* within 10 um of 64 handshake or [0-9]* credit cells' \
+	    $(LOGS_DIR)/check_spares_credit_case.log \
+	  || { echo "check_spares failed for another reason"; grep '^FAIL' $(LOGS_DIR)/check_spares_credit_case.log; exit 1; }
+	@echo "check_spares rejects tests/cases/spare_by_credit.tcl on revision C"
 
 # ------------------------------------------------------------------------------
 # Pin sides

@@ -32,7 +32,8 @@ first run met every timing class at sign-off (r39). The release contains the fol
   the handshake group in place, its class count and region table (``make c_classes``), its pin table
   (``c/pins_revision_c.tsv``, ``make c_pin_table``) and its views at 851 ps (``make c_views``);
 * ``make signoff``, which now rebuilds releases 1.0 to 1.4 and revision C, checks every final DEF and signs off 1.5,
-  and ``make test`` with revision C through its routed hold repair.
+  and ``make test`` with revision C through its routed hold repair; the 1.25 GHz grade's layout chain, with which CI
+  took 34 minutes, is left to ``make signoff``.
 
 Verdicts
 --------
