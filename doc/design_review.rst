@@ -294,9 +294,9 @@ C1     Revision B's M6 pairs across     serious   Each pair moves along its arra
        in the first run.
 C2     Traced eight cells back, the     moderate  C's keep-out leaves out the         The spare check on C's routed
        credit counters' keep-out                  reset's distribution; the spare     layout, which counts the cells
-       reaches the reset's root                   check applies the same rule.        left out (r40).
-       buffers in a way channel of
-       bank 1, and no group fits
+       reaches the reset's root                   check applies the same rule.        left out, and its case with a
+       buffers in a way channel of                                                    spare gate beside a credit
+       bank 1, and no group fits                                                      counter register (r40, r41).
        within 30 um there.
 =====  ===============================  ========  ==================================  ===================================
 
@@ -408,5 +408,6 @@ W4     The floorplan check reads 65.91% placed and 67.2% routed against the 67% 
        ended without overflow with 11 gcell edges over adjusted capacity in the first run and 20 in the
        record layout, against 82 in revision A and 560 in revision B (r39, r40).
 C1     The router left no violation on the record layout, and sign-off's drc and routing checks passed (r40).
-C2     96 groups placed, none within 10 um of the handshake or the 100 credit cells (r40).
+C2     96 groups placed, none within 10 um of the handshake or the 100 credit cells; the case with a spare
+       inverter 0.7 um from a credit cell is refused (r40, r41).
 =====  =================================================================================================

@@ -50,7 +50,11 @@ Own checks
 
 The five cases were rejected: a response pin moved to the north edge (floorplan check), a macro without power
 (early drop), a 1 ps slew limit (clock slew), revision B's strip rule applied to C (spare check, 144 spare cells
-below y 21 um) and a response pin on the north edge with a handshake pin 30 um off the group (pin check).
+below y 21 um) and a response pin on the north edge with a handshake pin 30 um off the group (pin check). Two
+cases were added after this run and ran on the same layout in the working checkout: a spare inverter moved 2 um
+from a credit counter register, which the spare check refused with the reset's distribution left out
+(``FAIL spare_keepouts ... 1 within 10 um of 64 handshake or 100 credit cells (nearest 0.70 um)``), and a region
+list without C's east column, on which the region table stopped (37,087 cells in no region).
 
 Classes of the record layout
 ============================
