@@ -12,7 +12,8 @@ bridge's ordering block, signed off at 851 ps and the release's targets. It has 
 (register version 0x03) and is implemented again from synthesis; it is not an ECO. Releases 1.0 to 1.4 stay as
 released and rebuild byte for byte. Revision C is offered at 1.175 GHz only. Revision C's layout is made by the
 scripts at commit 9e88f52; later commits change the views' guard band setting, which no layout stage reads, make
-targets, documents and run records.
+targets, documents and run records. The release commit is 0e749f9, and the commits after it change only documents
+and run records, and add revision C's final DEF to the checksums that ``make signoff`` compares.
 
 What changed
 ------------
@@ -38,7 +39,8 @@ first run met every timing class at sign-off (r39). The release contains the fol
 Verdicts
 --------
 
-Revision C was signed off whole with ``--record`` in the working checkout (r41). The record run's result is given in
+Revision C was signed off whole with ``--record`` in the working checkout (r41), and then at the release bars by
+``make signoff SIGNOFF_FLAGS=--release`` as one command in a clean clone (r42). The record run's result is given in
 the following table.
 
 ==========  ==============================  ================================================  ===========
@@ -49,7 +51,20 @@ C           ``signoff/iommu_c.toml``        SIGNOFF PASS iommu-c: 28 passed; not
                                             faults, record
 ==========  ==============================  ================================================  ===========
 
-The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone is open.
+The release run of ``make signoff`` in the clean clone (r42) ended as given in the following table. ``lock`` is not
+applicable there, since the clone stands outside the working checkout, where the record run passed it, and
+``record`` compared each figure with the record run's and passed (21 of 21). The command rebuilt the final DEFs of
+releases 1.0 to 1.4 byte for byte and revision C's with the record layout's checksum, ran C's own checks, classes
+and views, and ended with exit 0 after 1 h 25 min. CI passed in a clean clone of the same commit in 33 minutes,
+run alone on the machine after it.
+
+==========  ==============================  ================================================  ===========
+Revision    Configuration                   Last line of ``signoff run --release``            Time
+==========  ==============================  ================================================  ===========
+C           ``signoff/iommu_c.toml``        SIGNOFF PASS iommu-c: 28 passed; not              30 min
+                                            applicable: lock, frozen, antenna, rebuilt,
+                                            levels, faults
+==========  ==============================  ================================================  ===========
 
 The main figures of revision C beside both revisions of release 1.3 are given in the following table (r32, r41).
 

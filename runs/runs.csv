@@ -40,3 +40,4 @@ r38_release,2026-12-26,4c2cf0b,signoff,14.5,0.0,8.1,,0,14913.7,57.98,make signof
 r39_c_first_run,2026-12-26,b728802,signoff,1.7,0.0,4.5,0,2,14116.5,65.75,revision C first run on the designed floorplan without spares: classes at placement behind the tree and at global routing (only the handshake fails behind the tree -9.2 ps layout tool); sign-off slack passes (+1.7/+4.5 ps) one scan link 5 ps over slew; 11 gcell edges over adjusted capacity; drop 1.96% VDD 1.46% VSS; 2 router shorts VDD-VSS on M6 at the replacement arrays
 r40_c_spares_grid,2026-12-26,b728802,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,revision C with 96 spare groups (reset distribution out of the credit keep-out and kept channel rows freed; a credit-counter region dropped: -88 ps at global routing) and M6 pairs moved off core straps (0 router violations); whole sign-off 28 passed all but record; 20 gcell edges over adjusted capacity; drop 1.96% VDD 1.46% VSS (3.01%/2.25% without revision B's grid additions)
 r41_c_signoff,2026-12-26,9e88f52,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,SIGNOFF PASS iommu-c with --record (28 passed); own checks and cases pass (SLVT 14.62% early drop 1.90/2.60% equivalence clock slew 43.9 ps spares 96 groups pins on their edges); views pass with a 5.0 ps guard band (1.5 ps read output hold +3.2 ps optimistic); power 251.2 mW wire 1.147 m
+r42_release,2026-12-26,0e749f9,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone in 5115 s: releases 1.0 to 1.5 rebuilt with all nine earlier DEFs byte-identical and revision C's DEF equal to r41's; SIGNOFF PASS iommu-c at the release bars (28 passed; record 21/21; lock N/A outside the checkout); own checks classes and views passed; CI passed in a clean clone in 1998 s

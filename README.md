@@ -15,10 +15,10 @@ The picture is revision C, drawn by `make c_picture`; revision A of release 1.3 
 
 ## Targets and results
 
-The table gives revision C of release 1.5 (sign-off r41 and own checks, layout of commit 9e88f52's scripts) beside
-revisions A and B of release 1.3 (r30 and r32, layout of commit bbda0f3's scripts). Figures on SRAM paths, power and
-drop are estimates (typical-only SRAM views, assumed macro powers). The 1.25 GHz grade and earlier releases are in
-the release note.
+The table gives revision C of release 1.5 (sign-off r41 and own checks, layout of commit 9e88f52's scripts, with the
+same figures in the release run r42 at commit 0e749f9) beside revisions A and B of release 1.3 (r30 and r32, layout
+of commit bbda0f3's scripts). Figures on SRAM paths, power and drop are estimates (typical-only SRAM views, assumed
+macro powers). The 1.25 GHz grade and earlier releases are in the release note.
 
 | Target | Specification | Release 1.3, A | Release 1.3, B | Release 1.5, C | Source |
 |---|---|---|---|---|---|
@@ -40,10 +40,12 @@ the release note.
 
 ## Status
 
-Revision C passed the whole sign-off with `--record`, `SIGNOFF PASS iommu-c: 28 passed` (r41), and its own checks
-and views, on the layout that commit 9e88f52's scripts build; later commits change the views' guard band setting,
-which no layout stage reads, make targets, documents and run records. The release run of `make signoff` from a clean
-clone is still open. Releases 1.0 to 1.4 remain signed off (r24, r27, r29, r33, r38).
+Release 1.5 is signed off. Revision C passed the whole sign-off with `--record` (r41) and then at the release bars,
+`SIGNOFF PASS iommu-c: 28 passed`, in `make signoff SIGNOFF_FLAGS=--release`, run as one command from a clean clone
+of the release commit 0e749f9 (r42). That run rebuilt releases 1.0 to 1.5 with every final DEF as signed off and
+passed C's own checks and views. C's layout is built by commit 9e88f52's scripts; later commits change the views'
+guard band setting, which no layout stage reads, make targets, documents and run records. Releases 1.0 to 1.4 remain
+signed off (r24, r27, r29, r33, r38). Nothing is open in `signoff/pending`; the weaknesses below stay open.
 
 | Item | State |
 |---|---|
@@ -51,8 +53,8 @@ clone is still open. Releases 1.0 to 1.4 remain signed off (r24, r27, r29, r33, 
 | Revision C: floorplan, first run by class, fixes at the cause (grid pairs, spare keep-out, kept rows) | closed (r39, r40) |
 | Revision C: own checks (routed design, floorplan, scan shift, SLVT, four-state reset, early drop, equivalence, clock slew, spares, pin sides) and views | closed (r41) |
 | Revision C: sign-off `--record` | closed (r41) |
-| Revision C: sign-off `--release` and `make signoff` as one command from a clean clone | open |
-| CI (`make test`) with revision C | open: not yet run in a clean clone |
+| Revision C: sign-off `--release` and `make signoff` as one command from a clean clone | closed (r42, 0e749f9, 1 h 25 min) |
+| CI (`make test`) with revision C | closed (r42, 0e749f9, 33 min on an idle machine) |
 | Open items in `signoff/pending` | none |
 
 Known weaknesses, detailed in the release note:
