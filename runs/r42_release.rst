@@ -26,7 +26,9 @@ and revision C from the RTL, in 41 minutes, and compared every final DEF of rele
 
 Revision C's rebuilt final DEF has the checksum of the record layout of r41,
 ``30fb7fef41590f3a92169148e7a42b2ef33acb90f6300f518f77b3577f6c0b38`` (``sha256sum`` run by hand after the run); it
-is added to ``runs/release_defs.sha256`` with this record, so that ``make signoff`` checks it from now on.
+is added to ``runs/release_defs.sha256`` with this record, so that ``make signoff`` checks it from now on. With the
+amended file, ``make release_defs release_defs_case`` on the release run's build folder printed ten ``OK`` lines,
+the last ``build/iommu_c/6_final.def: OK``, and rejected a changed checksum.
 
 It then signed off release 1.5 at the release bars, one run with 8 threads, in 30 minutes::
 
