@@ -25,9 +25,10 @@ lookup that had read the set before the write has passed the match.
 An invalidation (by page, by domain or of everything) marks every walk slot, every fill record and every miss that
 has read the set but not yet reached the match. Its sweep is a set read and a way write (only the write for
 everything). The epoch flips at the end of the sweep, and completion waits until no request of the old epoch is
-outstanding. Software can write one page-table entry (its value, or which group holds it) and one device context, and
-start one invalidation. Because table writes and context writes together multiply the state count past the time
-limit, the run starts from two reset states, one with the table write and one with the context write.
+outstanding. A request that merges onto a marked walk slot after the sweep is moved to the old epoch. Software can
+write one page-table entry (its value, or which group holds it) and one device context, and start one invalidation.
+Because table writes and context writes together multiply the state count past the time limit, the run starts from
+two reset states, one with the table write and one with the context write.
 
 The sizes are given in the following table.
 
@@ -59,8 +60,10 @@ else the way not used last.
 
 An invalidation strobe is taken at an edge. At that edge it marks every walk slot and fill record that stood before
 it, the lookups in S2 and S3, and the lookup in S4 that reaches the match at that edge. Walks are abstract: a walk
-slot fetches the table entry between edges and its outcome arrives at any edge. Acceptance reserves a walk slot, as
-the pending buffer's reservation does, so at most two requests are in flight.
+slot fetches the table entry between edges and its outcome arrives at any edge. A walk slot holds the set of epochs
+of the requests merged onto it and answers them all at its outcome. A merge onto a marked slot after the sweep counts
+for the old epoch. Acceptance reserves a walk slot, as the pending buffer's reservation does, so at most two requests
+are in flight.
 
 The sizes are given in the following table.
 
@@ -81,7 +84,9 @@ Properties
 
 Both models check the properties below. A stale translation is one that a table write replaced before an
 invalidation that covers the entry started. A request is checked strictly when it is accepted while no covered entry
-of its tag waits for completion, and a later table write of its own entry lets it see either value.
+of its tag waits for completion, and a later table write of its own entry lets it see either value. When an
+invalidation completes, every request still outstanding is checked strictly for each entry that the invalidation
+covered, against the table as it stands at completion.
 
 ======================  =============================================  ==================================
 Property                Rule                                           Checked as
@@ -92,9 +97,10 @@ Ownership               At most one walk slot per (domain, page), and  Invariant
                         fill of its page was written after its read,   lookup read the set
                         unless an invalidation started in between
 Data                    A strictly checked request receives the        Assertion at every response
-                        current translation of its entry, and a        (message model) and at every
+                        current translation of its entry, and a        (message model), and at every
                         context that was current while it was in       delivery from S4 and the match
-                        flight                                         (pipe model)
+                        flight                                         and, at completion, of every walk
+                                                                       that has fetched (pipe model)
 One way per tag         Never two valid ways with one tag in a set     Invariant
 Deadlock                Every request is answered, every walk and      Message model: no stuck state
                         invalidation finishes                          before the end of the run. Pipe
@@ -114,8 +120,8 @@ a larger size needs a cut elsewhere.
 ===========  ============  ============  ========  ==========
 Model        States        Rules fired   Time (s)  Result
 ===========  ============  ============  ========  ==========
-messages     36,804,012    131,397,967   221       No error
-lookup_pipe  268,137       769,563       22        No error
+messages     36,341,863    129,978,384   254       No error
+lookup_pipe  244,487       703,213       26        No error
 ===========  ============  ============  ========  ==========
 
 Each property was seen to fail once on a broken variant. A variant is a sed script in ``tests/cases/model/`` whose
@@ -131,6 +137,8 @@ messages_duplicate_tag              No fill hold, victim read ignores a matching
 messages_stale_record_kept          Stale fill record never released                     deadlock
 messages_stale_record_matched       Match merges onto a stale fill record                stale translation delivered
 messages_direct_move                Table entry moved to its other group in one write    stale translation delivered
+messages_new_epoch_on_marked_walk   Merge onto a marked walk slot after the sweep keeps  stale translation delivered
+                                    the new epoch
 lookup_pipe_fill_hold_1             Fill hold of 1 cycle                                 page walked twice for
                                                                                          overlapping misses
 lookup_pipe_unmarked_new_fill       Record allocated at the marking edge left unmarked   stale translation delivered
@@ -154,8 +162,13 @@ Writing the models fixed the following rules of the design.
    tags when a second walk of one page happens, and the model finds no other path to a duplicate.
 #. A stale fill record that has not written is released at the next edge. Kept, it never writes, and the walker
    waiting for a free record holds its outcome forever.
-#. A walk slot or fill record marked stale still answers every request merged onto it. Completion needs no count of
-   marked walks, because each of them has a request of the old epoch.
+#. A walk slot or fill record marked stale still answers every request merged onto it. A request that links to a
+   marked walk slot after the sweep, while the invalidation drains, is moved to the old epoch. Its pending entry takes
+   the old epoch, and the epoch counts move with it (one less in the new epoch, one more in the old), so completion
+   waits until its response has been taken. This applies to each way a request links to a walk: the slot match, the
+   match against the slot whose outcome went out at the previous edge, and the link to the slot that the record ahead
+   of it has just opened. A request that links during the sweep carries the old epoch already. Completion needs no
+   count of marked walks, because every request that a marked walk answers is of the old epoch.
 #. In the message model a stale fill record is ignored by the match. In the pipe model a stale record that has
    written stays matchable until its hold ends, and no request accepted after completion can reach it, because
    completion follows the sweep by more than the hold.
@@ -165,7 +178,7 @@ Writing the models fixed the following rules of the design.
    then written in the other group). A walk that overlaps a direct move can miss the entry in both groups and report a
    translation fault that is neither the old nor the new state. The model allows moves only through a removal.
 #. Marking the misses in S2 to S4 at an invalidation's start is not needed for any property above. Both models also
-   pass without it (21,220,761 and 307,431 states), because a walk that opens after the start reads the table after
+   pass without it (20,891,184 and 283,219 states), because a walk that opens after the start reads the table after
    the software's write. This holds only if a table write that precedes the invalidation's register write is visible
    to every walker fetch issued after the strobe is taken. The marking is harmless and may be kept.
 #. A request that overlaps a context write takes the old or the new context, fixed when the lookup reads the context
@@ -208,8 +221,8 @@ The fix is rule 2, which the hold of 4 meets.
 Message model
 -------------
 
-The message model was written with rules 6 and 8 from the start and found no fault in the design with them. Its
-variants without them show why each is needed.
+The message model was written with rules 6 and 8 from the start. Its variants without them show why each is
+needed.
 
 * With stale records matched, a walk of page P allocates a fill record, software removes P's entry and invalidates
   everything, and the sweep and completion pass before the record is released. A request accepted after completion
@@ -221,7 +234,10 @@ variants without them show why each is needed.
 
 The other variants give the expected traces. With no fill hold, a second request reads the set before the fill, the
 record is released at the write and the second miss opens a new walk. With walk slots unmarked, a walk that fetched
-the old entry fills after the sweep and a request accepted after completion hits it.
+the old entry fills after the sweep and a request accepted after completion hits it. With the new epoch kept on a
+marked walk, a request accepted after the sweep merges onto a walk that fetched the old entry, the invalidation
+completes when the walk's old-epoch request has been answered, and the new request's response then delivers the old
+translation.
 
 Test cases
 ==========
@@ -254,5 +270,11 @@ The models leave out the following, which the testbench must cover.
   response only).
 * Walker timing, the AR register, the rehash loop and group capacity (a group never overflows in the model).
 * The reset sweep, the control-clock crossing of strobes and the fault log.
+* Responses held past completion in the pipe model. Every request of a walk slot is answered at the slot's outcome,
+  so the epoch move of rule 5 is checked in the message model only, and the pipe model has no variant for it.
+* Two of the links of rule 5: the match against the slot whose outcome went out at the previous edge, and the link to
+  the slot that the record ahead has just opened. The message model is atomic, and the pipe model's match and
+  outcome fall at the same edge, so rule 5 covers them as design text, and the testbench must reach them.
+* A second invalidation after a completion. Every run holds one invalidation.
 * The deadlock check of the message model is a check for stuck states in a run where every action has a budget. The
   pipe model's check is that the idle state stays reachable, which does not prove a bound on waiting.

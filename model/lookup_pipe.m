@@ -181,6 +181,15 @@ begin
   end;
 end;
 
+-- Entries covered by a completing invalidation are checked strictly from then on
+procedure narrow(var s: Stage);
+begin
+  if s.kind = LOOKUP & table[s.domain][s.page].coverage = COVERED then
+    s.strict := true;
+    s.expect := table[s.domain][s.page].value;
+  end;
+end;
+
 -- -----------------------------------------------------------------------------
 -- Maintenance slot choice, registered into next_op
 -- -----------------------------------------------------------------------------
@@ -297,7 +306,11 @@ ruleset offer: boolean; d: Domain; g: Page;
       for s: Slot do
         if !placed & slot[s].state != FREE_SLOT
            & slot[s].domain = m.domain & slot[s].page = m.page then
-          slot[s].epochs[m.epoch] := true;
+          if slot[s].stale & invalidation.phase = INV_DRAIN then
+            slot[s].epochs[invalidation.old] := true;
+          else
+            slot[s].epochs[m.epoch] := true;
+          end;
           if m.strict & slot[s].state = FETCHED then
             assert slot[s].value = m.expect "stale translation delivered";
           elsif m.strict then
@@ -500,6 +513,20 @@ ruleset offer: boolean; d: Domain; g: Page;
         end;
       end;
     elsif invalidation.phase = INV_DRAIN & !old_epoch_busy() then
+      narrow(s1);
+      narrow(s2);
+      narrow(s3);
+      narrow(s4);
+      for s: Slot do
+        if slot[s].state != FREE_SLOT & table[slot[s].domain][slot[s].page].coverage = COVERED then
+          if slot[s].state = FETCHED then
+            assert slot[s].value = table[slot[s].domain][slot[s].page].value "stale translation delivered";
+          else
+            slot[s].checked := true;
+            slot[s].expect := table[slot[s].domain][slot[s].page].value;
+          end;
+        end;
+      end;
       for x: Domain do
         for y: Page do
           if table[x][y].coverage = COVERED then table[x][y].coverage := CLEAN; end;

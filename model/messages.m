@@ -23,6 +23,7 @@ const
   MARK_RECORDS   : true;
   VICTIM_MATCH   : true;
   MATCH_RECORDS  : true;
+  MOVE_EPOCH     : true;
 
 type
   Port      : scalarset(PORT_COUNT);
@@ -328,6 +329,10 @@ ruleset p: Port do
         if !placed & slot[s].state != FREE_SLOT & slot[s].domain = d & slot[s].page = g then
           request[p].state := PENDING;
           request[p].slot := s;
+          -- a marked walk answers with the old entry, so a request merged after the sweep counts as old
+          if MOVE_EPOCH & slot[s].stale & invalidation.phase = INV_DRAIN then
+            request[p].epoch := invalidation.old;
+          end;
           placed := true;
         end;
       end;
@@ -582,7 +587,22 @@ rule "invalidation done"
   invalidation.phase = INV_DRAIN
   & !exists p: Port do busy(p) & request[p].epoch = invalidation.old end
 ==>
+var g: Page;
 begin
+  -- responses still outstanding may carry only the entries as they are now
+  for p: Port do
+    if busy(p) then
+      g := request[p].page;
+      for x: Domain do
+        if table[x][g].coverage = COVERED then
+          for v: Value do
+            request[p].allowed[x][v] := (table[x][g].value = v);
+          end;
+        end;
+      end;
+    end;
+  end;
+
   for x: Domain do
     for y: Page do
       if table[x][y].coverage = COVERED then table[x][y].coverage := CLEAN; end;
