@@ -131,3 +131,11 @@ rate_band_case:
 	if ! grep -q '^BENCH FAIL .*hit translations in 4000 cycles with random page bit 0' $(RATE_CASE_DIR)/run.log; then \
 	  grep -m3 'BENCH\|ERROR' $(RATE_CASE_DIR)/run.log; echo "rate_band_case: the band check did not fail"; exit 1; fi; \
 	echo "rate band rejects tests/cases/random_rate_one_bank.sed: $$(grep -m1 '^FIGURE random' $(RATE_CASE_DIR)/run.log)"
+
+# The two proofs on release 1.6's RTL. ECO 4 changes the miss handler and the
+# maintenance unit; the miss handler's new inputs stay free in the harness.
+.PHONY: mutant_proofs_eco4
+mutant_proofs_eco4: eco4_sources
+	for file in iommu_pkg.sv rsp_port.sv; do \
+	  cmp rtl/$$file $(ECO4_SRC)/rtl/$$file || { echo "mutant_proofs_eco4: the patch changes $$file"; exit 1; }; done
+	$(MAKE) --no-print-directory mutant_proofs MUTANT_RTL_DIR=$(ECO4_SRC)/rtl FORMAL_DIR=build/formal-eco4

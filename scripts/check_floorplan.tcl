@@ -75,7 +75,8 @@ set utilization [expr {100.0 * $content / $core_area}]
 if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
   set placed_content [flow_env PLACED_CONTENT_UM2]
 
-  # An ECO's area file lists the area it adds and the cells it downsized.
+  # An ECO's area file lists the area it adds and the cells it downsized; the
+  # files of two ECOs may be read as one.
   # Each downsized cell is credited with its drop below its size in revision
   # A's placed database, and a cell that database lacks earns nothing.
   if {[info exists ::env(AREA_FILE)] && $::env(AREA_FILE) ne ""} {
@@ -91,11 +92,13 @@ if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
     set credit 0.0
     set resized 0
     set refused {}
+    set listed {}
     set stream [open [flow_env AREA_FILE]]
     while {[gets $stream line] >= 0} {
       if {[string match #* $line] || $line eq ""} continue
       switch -- [lindex $line 0] {
-        added_area_um2 { set added [lindex $line 1] }
+        added_area_um2 { set added [expr {($added eq "" ? 0.0 : $added) + [lindex $line 1]}] }
+        added { lappend listed [lindex $line 1] }
         spare_groups - recovered_um2 {}
         resized {
           lassign $line key name original target
@@ -115,10 +118,17 @@ if {$revision eq "b" || [info exists ::env(PLACED_CONTENT_UM2)]} {
     }
     close $stream
     if {$added eq ""} { error "check_floorplan.tcl: the area file gives no added area" }
-    # The added area must be what the database holds beyond the released cells.
+    # The added area must be what the database holds beyond the released
+    # cells: ECO 2's spares and hold cells by name, later cells as listed.
     set counted 0.0
     foreach inst [$block getInsts] {
       if {![regexp {^(spare_|eco2_hold)} [$inst getName]]} continue
+      set master [$inst getMaster]
+      set counted [expr {$counted + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    foreach name $listed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "check_floorplan.tcl: the area file lists $name, which the database lacks" }
       set master [$inst getMaster]
       set counted [expr {$counted + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
