@@ -63,9 +63,10 @@ ECO4_RELEASE    = FLOW_GRADE= FUNC_SDC=$(abspath $(FUNC_SDC)) ROUTED_STAGE=5_3_a
 ECO4_FAST       = FLOW_GRADE=fast FUNC_SDC=$(abspath $(FAST_FUNC_SDC)) ROUTED_STAGE=5_3_antenna
 ECO4_C          = FLOW_GRADE=c FUNC_SDC=$(abspath $(C_FUNC_SDC)) ROUTED_STAGE=5_3_antenna
 
-# Revision B places the patch's gates amid their drivers alone: drawn toward
-# their loads too, both stale-slot trees met in B's most congested bins south
-# of the miss handler, and detailed routing left 145 violations there.
+# Revision B places the patch's gates amid their drivers alone and its
+# stale-slot trees by the match registers: drawn toward their loads, both
+# trees met in the dense band between the slot and match registers, and
+# detailed routing left 145 violations there.
 
 # $(call eco4_layout,NAME,FOLDER,BASE,SETTINGS,SETTINGS_FILES[,ROOM_FILE])
 define eco4_layout
