@@ -18,7 +18,8 @@ at the pins (section 12). Release 1.2 adds ECO 2, groups of spare cells for fixe
 nothing at the pins either (sections 13 and 14). Release 1.3 adds ECO 3, an interrupt for a completed context write,
 in metal only (section 15). Release 1.4 adds a 1.25 GHz grade of revision A with the same outline and pins
 (section 16). Release 1.5 adds revision C, the block in a rectangle of 272 x 219 um with its responses on the east
-edge (section 17).
+edge (section 17). Release 1.6 is ECO 4 on every layout, which mends invalidation completion and changes nothing at
+the pins (section 18).
 
 The ports and registers are specified in the Karonga-IOMMU interface specification, and the construction in the
 Karonga-IOMMU design plan, whose section 12 describes revision B, section 13 ECO 1 and section 14 ECO 2. Both
@@ -175,7 +176,7 @@ Worst setup path of the block, slow corner      The handshake above             
 Responses are registered at the notch. Ports 0 and 1 stand on the notch's south edge and ports 2 and 3 on its west
 edge, facing the ordering block. ``rsp_ready`` is timed into the block with a budget of 300 ps. A response is held
 until it is taken. The hit latency is 6 cycles while the port's earlier responses are taken as they are presented,
-and hits that follow a low ``rsp_ready`` can take longer (interface specification, section 2.2).
+and hits that follow a low ``rsp_ready`` can take longer (interface specification, section 3.2).
 
 The memory read port is an AXI4 manager with read channels only. It has up to ``WALKERS`` reads outstanding, one for
 each ID, and accepts read data of different IDs interleaved. The fabric must return beats only for outstanding
@@ -187,7 +188,7 @@ Resets
 Each domain has its own reset pin, ``rst_n`` for the core and ``ctl_rst_n`` for the control port. Both may be
 asserted and released asynchronously, since the block synchronizes the release. Each must be held low for at least
 its minimum length with ``clk`` running and ``ctl_clk_en`` toggling. The reset pins are given in the following table,
-with the minimum lengths of the interface specification, section 6.
+with the minimum lengths of the interface specification, section 7.
 
 =============  =========  ======  =====================  ==============================  =========================
 Pin            Domain     Active  Minimum low time       Synchronizer                    In test mode
@@ -1000,3 +1001,50 @@ Known weaknesses of revision C
   must reach that stretch.
 * The models carry a 5.0 ps guard band, so every arc is that much more pessimistic than revision A's.
 * The SRAM, power and drop caveats of section 9 apply to revision C as to the others.
+
+Changes in release 1.6
+======================
+
+Release 1.6 is ECO 4 on every delivered layout: revisions A and B of release 1.3, the 1.25 GHz grade and revision C.
+A request that merges after an invalidation's sweep with a walk that the invalidation marked now holds the
+invalidation back until its response has been taken, and ``ID[15:8]`` reads 0x04, so ``ID`` reads 0x00000404
+(interface specification, sections on registers and on invalidation and context writes). The change adds cells where
+cells were free to stand, and sign-off's frozen check holds each layout against the one it was made from (r45).
+
+==============================  ===================================================================================
+Item                            Change from releases 1.3, 1.4 and 1.5
+==============================  ===================================================================================
+Registers                       Version 0x04. Every register, field and reset value is as before.
+Invalidation completion         Can come later, by up to the remaining walk time of the marked walks and the
+                                taking of the responses merged onto them after the sweep.
+Ports, pin shapes, outline      None. The abstracts, pin tables and bump plans stand.
+Cells                           About 290 added in each layout (six of them flops), none moved or removed. Revision
+                                B downsizes 500 cells where they stand to stay at its 64% target.
+Clock tree                      Six new sinks on leaf nets of neighbouring registers, none on the two walker-strip
+                                leaves that set the clock slew of revisions A and B.
+Scan chains                     Six more flops in the shortest chains: 1,193 and 1,194 flops in each layout.
+Spare cells                     Unused by ECO 4, and every spare item passes as before.
+Wires                           About 450 nets routed again in A, the grade and C, 2,167 in B, on M2 to M7.
+Hand-off views                  Rewritten from the patched databases (``make views_eco4``).
+==============================  ===================================================================================
+
+Software tells the versions apart by ``ID[15:8]``: with 0x01 to 0x03, a response taken after completion can still
+carry a translation that the invalidation covered, when its request merged after the sweep with a walk in progress
+and its port held ``rsp_ready`` low.
+
+The timing and power of the patched layouts are given in the following table (sign-off, r45), with the released
+figures in parentheses.
+
+======================================  ================  ================  ================  ================
+Figure                                  A                 B                 1.25 GHz grade    C
+======================================  ================  ================  ================  ================
+Setup slack, slow corner (ps)           +3.8 (+3.8)       +12.0 (+12.0)     +14.0 (+14.5)     +14.6 (+15.8)
+Hold slack, fast corner (ps)            +6.8 (+6.8)       +6.7 (+6.3)       +8.2 (+8.1)       +8.3 (+8.3)
+Clock slew at registers, typical (ps)   53.8 (53.8)       56.3 (56.2)       50.5 (50.5)       43.3 (43.3)
+Static drop, VDD and VSS                2.65%, 1.99%      1.55%, 2.14%      2.96%, 2.14%      1.96%, 1.46%
+Power, workload at typical (mW)         251.4 (251.4)     251.4 (251.4)     266.0 (265.9)     251.2 (251.2)
+======================================  ================  ================  ================  ================
+
+The views of each layout were written again (r45), and no arc of the timing models is optimistic against the routed
+block. A chip that integrated a layout of releases 1.3 to 1.5 takes the views of release 1.6 in their place; the
+abstract, the pin tables and the bump plan do not change.

@@ -108,9 +108,10 @@ depend on ``req_ready``, and must hold a request stable until it is accepted. ``
 in reset or sweeping its arrays (see Resets).
 
 Bit 0 of the page selects the bank. Each bank accepts at most one request a cycle, and grants the ports whose request
-is on it in round-robin order. A port also waits while it has no response credit (eight hit responses not yet taken),
-while the block has fewer than two free entries for pending misses, and while one of its walk responses has waited 16
-cycles at its response port (see Response ports).
+is on it in round-robin order, starting after the port that it granted last (port 0 first after a core reset). A port
+also waits while it has no response credit (eight hit responses not yet taken), while the block has fewer than two
+free entries for pending misses, and while one of its walk responses has waited 16 cycles at its response port (see
+Response ports).
 
 Response ports
 --------------
@@ -277,8 +278,9 @@ where ``^`` is exclusive OR and ``~`` is the bitwise complement.
 The walker fetches the primary group. If no entry matches, it fetches the secondary group, and answers with status 1
 only after both groups miss. When n is 0 both indices are 0 and the one group is fetched twice. If any beat of a
 fetch has a response other than OKAY, the walk ends with status 3 after that fetch's last beat. A found entry is
-written into the TLB unless an invalidation started during the walk (see Invalidation and context writes), and the requests waiting for it are
-answered with status 0 or 2 by their own access type.
+written into the TLB unless an invalidation reached the core after the walk's first request was accepted (see
+Invalidation and context writes), and the requests waiting for it are answered with status 0 or 2 by their own access
+type.
 
 Misses to one page
 ------------------
@@ -310,7 +312,7 @@ The register map is as follows.
 =======  ==================  ======  ===========================================================
 Offset   Name                Access  Fields
 =======  ==================  ======  ===========================================================
-0x000    ``ID``              RO      [7:0] number of walkers, [15:8] version (0x03)
+0x000    ``ID``              RO      [7:0] number of walkers, [15:8] version (0x04)
 0x004    ``STATUS``          RO      [0] core ready, [1] invalidation busy, [2] context write busy
 0x010    ``INV_DOMAIN``      RW      [15:0] domain for page and domain invalidation
 0x014    ``INV_PAGE_LO``     RW      [31:0] page bits [31:0] for page invalidation
@@ -332,8 +334,15 @@ Offset   Name                Access  Fields
 0x064    ``IRQ_ENABLE``      RW      [3:0] enables of the ``IRQ_STATUS`` bits ([3] from version 0x03 on)
 =======  ==================  ======  ===========================================================
 
-Commands (``INV_CMD``, ``CTX_CMD`` and ``FAULT_CMD``) act when written with ``wstrb[0]`` set. ``ID`` reads the
-number of walkers built. Every RW register resets to 0 on a control reset.
+A write to a read-only register is answered with OKAY and has no effect, and a read of a command register returns 0
+with OKAY.
+
+Commands (``INV_CMD``, ``CTX_CMD`` and ``FAULT_CMD``) act when written with ``wstrb[0]`` set. A command takes its
+staged fields as they stand when it is written. ``ID`` reads the number of walkers built. Every RW register resets to
+0 on a control reset.
+
+A write takes effect at the control edge at which ``csr_bvalid`` rises, and ``FAULT_CMD`` acts on the log one control
+edge later. A read returns the registers as they stand after the control edge of its address handshake.
 
 ``STATUS[1]`` is set by the write of ``INV_CMD`` and cleared when the invalidation completes (see Invalidation and context writes).
 ``STATUS[2]`` is set by the write of ``CTX_CMD`` and cleared when the context has been written into both copies.
@@ -342,12 +351,12 @@ number of walkers built. Every RW register resets to 0 on a control reset.
 invalidation completes and is cleared by writing 1. ``csr_irq`` is the OR of the enabled ``IRQ_STATUS`` bits,
 registered on the control clock.
 
-``IRQ_STATUS[3]`` is set when a context write completes, in the control cycle in which ``STATUS[2]`` falls, as
+``IRQ_STATUS[3]`` is set when a context write completes, one control cycle after ``STATUS[2]`` falls, as
 ``IRQ_STATUS[2]`` is set when an invalidation completes. It is cleared by a write to ``IRQ_STATUS`` with ``wstrb[0]``
 set and ``wdata[3]`` = 1; bits 2 and 3 are cleared each by its own data bit, so a write of 1 to one of them leaves the
-other as it was. Where a completion and such a write fall in the same control cycle, the completion wins and the bit
-reads 1. The bit holds until it is cleared by a write or by a control reset; a core reset leaves it as it was. A context
-write whose completion has not reached the control registers when a core reset is asserted is dropped (see Resets):
+other as it was. Where the bit is set at the control edge at which such a write takes effect, the completion wins and
+the bit reads 1. The bit holds until it is cleared by a write or by a control reset; a core reset leaves it as it was.
+A context write whose completion has not reached the control registers when a core reset is asserted is dropped (see Resets):
 ``STATUS[2]`` falls with the reset and ``IRQ_STATUS[3]`` is not set for it. ``IRQ_ENABLE[3]`` is its enable, written with ``wstrb[0]`` and
 reset to 0 by a control reset; ``csr_irq`` is high in the control cycle after both ``IRQ_STATUS[3]`` and
 ``IRQ_ENABLE[3]`` read 1. Both bits read back at 0x060 and 0x064, and the read data of a read is fixed when the
@@ -376,11 +385,13 @@ Version  Release   Fields that earlier versions lack
 =======  ========  ===========================================================================================
 0x01     1.0       (first version)
 0x02     1.1, 1.2  ``FAULT_INFO[4]`` (access type)
-0x03     1.3, 1.4  ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` (context write done); in 0x01 and 0x02 both read 0
+0x03     1.3-1.5   ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` (context write done); in 0x01 and 0x02 both read 0
                    and a write to them has no effect, and software polls ``STATUS[2]`` instead
+0x04     1.6       No new field. A request merged after the sweep with a walk that an invalidation marked is
+                   answered before that invalidation completes; in 0x01 to 0x03 it can be answered after it
 =======  ========  ===========================================================================================
 
-The 1.25 GHz grade of release 1.4 has the register set of version 0x03; ``ID`` does not tell the grades apart.
+Every revision and grade of one release has the same version; ``ID`` does not tell them apart.
 
 Invalidation and context writes
 ===============================
@@ -389,13 +400,15 @@ An invalidation is written as ``INV_DOMAIN`` and ``INV_PAGE_*`` and then ``INV_C
 of one page in one domain, kind 2 every translation of one domain, and kind 3 every translation. Only one
 invalidation is in progress at a time.
 
-An invalidation is complete when ``STATUS[1]`` falls (and ``IRQ_STATUS[2]`` rises). Completion guarantees the
-following:
+An invalidation is complete when ``STATUS[1]`` falls, and ``IRQ_STATUS[2]`` is set one control cycle later. Completion
+guarantees the following:
 
 - Every translation that it covers has been removed from the TLB.
 - Every walk that was in progress when the command reached the core has ended without writing into the TLB, whatever
   the invalidation covers.
 - Every request accepted before the end of its TLB sweep has had its response taken at its response port.
+- Every request answered by such a walk has had its response taken at its response port, including a request that
+  was accepted after the sweep and merged with the walk.
 
 So, once software has changed a table entry and the invalidation that covers it has completed, no response that uses
 the old entry can still be delivered, and every request accepted afterwards sees the new entry. A request accepted
@@ -475,7 +488,9 @@ Rehash turnaround                          4 cycles from the handshake of a prim
 Walks                                      Each walker completes a walk within one memory round trip plus 4
                                            cycles for each group it fetches. A round trip runs from the first
                                            cycle in which ``mem_arvalid`` presents a request to the handshake of
-                                           its last beat
+                                           its last beat. A walk's response is presented 8 cycles after the
+                                           handshake of its last beat while its port is idle, and the drain
+                                           passes one response a cycle over all ports
 Walk rate, every walker busy, 44-cycle     0.912 walks per walker per round trip plus 4 cycles (0.836 per round
 round trip (measured by the testbench's    trip). A freed walker presents its next request 8 cycles after the last
 walks run)                                 beat of its previous walk

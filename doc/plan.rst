@@ -187,7 +187,7 @@ Walkers
 -------
 
 A walker computes both group indices and addresses from page and domain when it starts, as the interface
-specification gives them (section 3.2). It fetches the primary group as one INCR burst of four 32-byte beats with
+specification gives them (section 4.2). It fetches the primary group as one INCR burst of four 32-byte beats with
 the walker number as ARID, fills its group register beat by beat, compares all eight entries in one cycle and takes
 the lowest matching entry. If none matches, it fetches the secondary group through the rehash loop of section 2.4.
 An error response on any beat ends the walk with error after that fetch's last beat, without a secondary fetch.
@@ -257,11 +257,20 @@ The epoch drain rule
 
 Each accepted request carries the current epoch bit, which flips when an invalidation's sweep ends. The maintenance
 unit counts the outstanding requests of each epoch, adding one at acceptance and taking one away at each response
-handshake. The invalidation is reported done only when its sweep has ended and the count of the old epoch is zero.
-Every request accepted before the sweep ended has then had its response taken, including responses held in a queue
-by a low ``rsp_ready`` and the answers of every marked walk, since a marked walk always has an old-epoch request. A
-second invalidation is refused until the first is done, so two counters suffice. Each counter has 7 bits, more than
-the 84 requests that the hit credits, pending entries and walk response queues allow outstanding.
+handshake. A request of the new epoch that the match links to a marked walk is answered with that walk's result, which
+can be the old translation, so it is moved to the old epoch. Its pending entry takes the old epoch, and one count
+passes from the new epoch's counter to the old one's. A link counts as such by a slot match, by the match against the
+slot whose outcome went out at the previous edge, and behind the record before it on its bank. The move is registered
+in the miss handler (``walk_moved``) and again beside the counters (``moved_late``), because the two units stand far
+apart, and the counters and the completion test read the count with the move from two cycles after the link. The
+walk's own old-epoch request cannot have been taken and counted by then. A request that links to a marked walk before
+the sweep ends already carries the old epoch and is not moved.
+
+The invalidation is reported done only when its sweep has ended and the count of the old epoch is zero. Every request
+accepted before the sweep ended and every request answered by a marked walk has then had its response taken, including
+responses held in a queue by a low ``rsp_ready``. A second invalidation is refused until the first is done, so two
+counters suffice. Each counter has 7 bits, more than the 84 requests that the hit credits, pending entries and walk
+response queues allow outstanding.
 
 Context writes
 --------------
@@ -284,14 +293,14 @@ Replacement state, per bank          ``fakeram7_64x28``  2       14.63 x 6.00
 ===================================  ==================  ======  ===============================================
 
 The bank is page bit 0 and the set is page bits [8:1]. The tag, data and context words are given in the interface
-specification (section 8), with bit 63 as even parity over the word. A replacement row holds four 7-bit tree
+specification (section 9), with bit 63 as even parity over the word. A replacement row holds four 7-bit tree
 pseudo-LRU sets, with set s in row s[7:2] at bits [7*s[1:0] +: 7]. Every array is single-ported, so fills,
 invalidations, context writes and the reset sweep take slots from lookups.
 
 The project writes the behavioural model of both macros, since the kit ships none for ``fakeram7_64x28``. A write
 replaces the word. The read data is valid only in the cycle after a read and is unknown in every other cycle, and
 the contents start unknown, so no logic can depend on held outputs. A testbench can invert bits of one stored word
-through the package ``sram_fault_pkg`` (interface specification, section 8).
+through the package ``sram_fault_pkg`` (interface specification, section 9).
 
 The Liberty views of both macros are typical only, with a clock-to-output of 218 ps, a setup and a hold of 50 ps on
 every input and a minimum period of 157 ps. The constraints derate their cells by 10%, twice the derate of the
@@ -375,7 +384,7 @@ sweep ends. The control port's ready outputs leave from control registers alone,
 time for a reset to pass through logic to the port. They fall at the first control edge of a control reset and
 within two control edges after ``rst_n`` falls, and rise at a control edge after the sweep ends.
 
-The minimum lengths are given in the interface specification (section 6). The table below derives the time that
+The minimum lengths are given in the interface specification (section 7). The table below derives the time that
 each reset needs and the margin that the minimum leaves.
 
 ==============  ===================  ====================================  ===============  ===============
@@ -1508,6 +1517,105 @@ Utilization, routed        59.0%               59.0%               67.2%
 
 Revision C's placed content includes 105 um\ :sup:`2` of spares.
 
+ECO 4: stale-walk requests in the old epoch
+===========================================
+
+ECO 4 makes every delivered layout follow the epoch drain rule above: a request of the new epoch that joins a marked
+walk moves to the old epoch, so an invalidation cannot complete while that request's response, which can carry the
+old translation, is still held. It also raises the version in ``ID[15:8]`` to 0x04. It is a production ECO on the
+routed databases of release 1.3's revisions A and B, of the 1.25 GHz grade and of revision C (``make eco4_a``,
+``eco4_b``, ``eco4_fast`` and ``eco4_c``, into ``build/iommu_eco4/``, ``build/iommu_b_eco4/``,
+``build/iommu_fast_eco4/`` and ``build/iommu_c_eco4/``). Releases 1.0 to 1.5 stay buildable as released.
+
+Sources and reference
+---------------------
+
+``eco/eco4_rtl.patch`` is applied after ECO 1's and ECO 3's RTL patches (``miss_handler``, ``maintenance``, the top
+and the version), and ``eco/eco4_tb.patch`` after their bench patches (``make eco4_sources``, into
+``build/eco4/src/``). The patched copy is synthesized as every release is (``make eco4_synth``). That netlist is
+``files.synth`` of the four sign-off configurations and the reference of the four routed proofs, and is itself
+proved against the patched RTL (``make equivalence_eco4_synth``). The bench adds a phase to its three
+``invalidate`` runs, so it still has twelve runs.
+
+Logic
+-----
+
+The new logic is given in the following table. Every term reads registers, and the version gates also read the
+next state of ``csr_rvalid`` as ECO 1's did, so one script serves the four netlists, whose register names synthesis
+gave from the same RTL.
+
+===============================  ========================================  ==========================================
+New logic                        Function                                  Built from
+===============================  ========================================  ==========================================
+Stale link, per bank             The match links to a marked slot, or      32 OAI22 of ``match_slot_hit`` and
+                                 follows the record before it onto the     ``slot_stale``, a tree of two-input gates,
+                                 marked slot that record made, and no      and the new register ``prior_stale`` (the
+                                 fill record answers it                    marking of the slot that the record
+                                                                           before made), less ``match_record_hit``
+Move, per bank                   Link to a marked walk, entry written,     ``match_valid``, ``match_epoch``,
+                                 draining and the request in the current   ``epoch`` and ``inv_phase``; the move is
+                                 epoch                                     registered in ``walk_moved``
+Entry epoch                      The entry takes the old epoch             An XOR on each bank's ``match_epoch`` that
+                                                                           drives its released loads
+Counts                           Each count read as itself plus or minus   ``moved_late`` beside the counters, and
+                                 the moves, by every load                  a carry and borrow adder on each count
+                                                                           register's output, with an XOR per bit
+Version                          ``ID[15:8]`` reads 0x04                   Gates on read data bits 8, 9 and 10, on
+                                                                           the ``ID`` word's address
+===============================  ========================================  ==========================================
+
+The new registers are ``u_miss_handler.prior_stale[1:0]``, ``u_miss_handler.walk_moved[1:0]`` and
+``u_maintenance.moved_late[1:0]``. None has a reset: ``walk_moved`` follows ``match_valid``, which clears in reset,
+and the counts are cleared in reset whatever the moves. The patch therefore reads no reset, which synthesis folded
+into its loads and which has no net of its own.
+
+The script
+----------
+
+``eco/eco4.tcl`` works on each routed database in the following steps.
+
+1. Every released net that the patch reads is tapped by a BUFx2 beside its driver, so the patch adds one input and
+   no long wire to the released paths, among them the match registers that start the slot writes (r44).
+2. A register whose output the patch changes (``match_epoch`` and the counts) gets a new net for its QN with its
+   scan load, and the released net keeps the functional loads for the patch to drive. A scan load behind a buffer
+   that also drives functional loads moves to the new net, and its hold is padded.
+3. Each new flop is a scan flop placed beside a released register, clocked from that register's leaf clock net,
+   with its scan enable, and the script stops if the two clocks do not reach the same clock gate or port.
+4. Fill and decap cells are removed. A tap stands on the driver it taps, a gate at a D pin on its register, and any
+   other gate amid the drivers of its inputs and the loads of its output (revision B: its drivers alone). Every
+   released cell is locked while the legalizer places the new cells.
+5. The six new flops join the shortest chains, nearest link first.
+6. Slew and capacitance are repaired on the patch's nets alone, hold at each new or rewired end below a 5 ps margin.
+   Setup is not repaired by the tool.
+7. Revision B has 1.6 um\ :sup:`2` of room at its 64% target, so it downsizes released cells where they stand, as
+   ECO 2 did, until the patch's area is paid: only cells with 50 ps of setup and 10 ps of hold slack, and none of
+   the clock tree, the macro-input hold buffers, the request handshake, the credit counters or the drain.
+8. Every net with a new, moved, resized or rewired pin loses its wire and is routed again. Each layout's routing,
+   fill and final scripts then finish the database. The routed hold repair of the grade and of revision C is not run
+   again, since its spare keep-out pass moved four of the grade's spare groups by 0.2 um with no new cell beside
+   them.
+
+Budgets and frozen items
+------------------------
+
+The patch is the same in every layout: 289 cells with the six flops and 96 taps, 29.48 um\ :sup:`2` before repair.
+Its cost in each layout is given in the following table (r44).
+
+====================================  ==============  ==============  ==============  ==============
+Item                                  A               B               1.25 GHz grade  C
+====================================  ==============  ==============  ==============  ==============
+Cells added, with repair and hold     292             292             290             293
+Area added (um\ :sup:`2`)              29.70           29.71           29.55           29.79
+Cells downsized, area recovered       0               500, 29.16      0               0
+Utilization, placed (target)          57.98% (58%)    64.00% (64%)    59.1% routed    65.96% (67%)
+                                                                      (64%)
+Nets routed again                     454             2,167           453             455
+====================================  ==============  ==============  ==============  ==============
+
+Sign-off holds each layout against its released one: ports, pin shapes, outline, clock tree and placement, with the
+six new flops excepted from the clock tree as new sinks. Goals: no cell moved or removed, the die area, and the cells
+added, resized and the nets rerouted recorded.
+
 Deviations from the architecture plan
 =====================================
 
@@ -1522,8 +1630,9 @@ Invalidation marking             Every walk slot, fill record and miss in S2    
                                  covers (the architecture plan, section 6,      translation after the sweep. Marking by
                                  marks only those it covers)                    coverage would need a compare on each entry.
 Invalidation completion          Sweep ended and the old epoch's count of       A response held in a queue by a low
-                                 outstanding requests at zero                   ``rsp_ready`` could leave with an old
-                                                                                translation after completion.
+                                 outstanding requests at zero, a request that   ``rsp_ready`` could leave with an old
+                                 joins a marked walk after the sweep counting   translation after completion.
+                                 in the old epoch
 Starvation rule                  A walk response waiting 16 cycles stops its    Hits first could hold a walk response forever.
                                  port's acceptance until it has left
 ``ctl_clk_en`` phase rule        High in every core cycle that begins on a      "Every second cycle in the master's phase"

@@ -4,6 +4,112 @@ Karonga-IOMMU release notes
 
 .. sectnum::
 
+Release 1.6
+===========
+
+Release 1.6 of Karonga-IOMMU mends a fault in invalidation completion in every delivered layout: revisions A and B
+of release 1.3, the 1.25 GHz grade of release 1.4 and revision C of release 1.5. Up to release 1.5, a request that
+was accepted after an invalidation's TLB sweep and merged with a walk that the invalidation had marked could be
+answered with the walk's old translation after the invalidation had completed, if its response was held by a low
+``rsp_ready``. In release 1.6 such a request is counted in the invalidation's old epoch, so completion waits until
+its response has been taken, and ``ID[15:8]`` reads 0x04 (interface specification, section on invalidation and
+context writes). The change is ECO 4, a production ECO on each released routed database: outline, macros, pins and
+every released cell's place stay. Releases 1.0 to 1.5 stay buildable and rebuild byte for byte. The layouts of
+release 1.6 are made by the scripts at commit 5d241e6.
+
+What changed
+------------
+
+ECO 4 is built by ``make eco4_a eco4_b eco4_fast eco4_c`` into ``build/iommu_eco4/``, ``build/iommu_b_eco4/``,
+``build/iommu_fast_eco4/`` and ``build/iommu_c_eco4/`` (design plan, section on ECO 4). The release contains the
+following:
+
+* ``eco/eco4_rtl.patch`` and ``eco/eco4_tb.patch``, applied after the patches of ECO 1 and ECO 3, with a bench phase
+  that holds a walk on a slow read, changes its entry, runs each kind of invalidation and checks every response taken
+  after completion (r43);
+* ``eco/eco4.tcl``, one script for the four netlists, which reads registers only, taps every released net that it
+  reads, adds six flops and 283 gates, and in revision B downsizes 500 cells to stay at its 64% target (r44);
+* the sign-off configurations ``iommu-a-eco4``, ``iommu-b-eco4``, ``iommu-a-fast-eco4`` and ``iommu-c-eco4``, with
+  ECO 4's planted faults and the earlier ones repeated against the patched sources;
+* the own checks of each layout (``make eco4_checks_a`` and the like), its views (``make views_eco4``), the mutant
+  proofs on the patched RTL (``make mutant_proofs_eco4``), and the protocol models with the narrowed data property;
+* ``make signoff`` for release 1.6, which now rebuilds releases 1.0 to 1.6 and signs off the four layouts two at a
+  time, and ``make test`` with the ECO 4 bench and ECO 4 on revision A.
+
+Verdicts
+--------
+
+Each layout was signed off whole with ``--record`` in the working checkout, one run at a time, 8 threads (r45). The
+results are given in the following table.
+
+===========  ==================================  ========================================================  ========
+Layout       Configuration                       Last line of ``signoff run --record``                     Time
+===========  ==================================  ========================================================  ========
+Grade        ``signoff/iommu_fast_eco4.toml``    SIGNOFF PASS iommu-a-fast-eco4: 29 passed; not            43 min
+                                                 applicable: antenna, rebuilt, levels, faults, record
+A            ``signoff/iommu_eco4.toml``         SIGNOFF PASS iommu-a-eco4: 30 passed; not applicable:     51 min
+                                                 antenna, rebuilt, levels, record
+B            ``signoff/iommu_b_eco4.toml``       SIGNOFF PASS iommu-b-eco4: 30 passed; not applicable:     48 min
+                                                 antenna, rebuilt, levels, record
+C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 passed; not applicable:     42 min
+                                                 antenna, rebuilt, levels, faults, record
+===========  ==================================  ========================================================  ========
+
+The main figures of the four layouts of release 1.6 are given in the following table (r45), with the figures of the
+layouts they were made from in parentheses.
+
+======================================  ================  ================  ================  ================
+Figure                                  A                 B                 1.25 GHz grade    C
+======================================  ================  ================  ================  ================
+Setup slack, slow corner (ps)           +3.8 (+3.8)       +12.0 (+12.0)     +14.0 (+14.5)     +14.6 (+15.8)
+Hold slack, fast corner (ps)            +6.8 (+6.8)       +6.7 (+6.3)       +8.2 (+8.1)       +8.3 (+8.3)
+Clock slew at registers, typical (ps)   53.8 (53.8)       56.3 (56.2)       50.5 (50.5)       43.3 (43.3)
+Power, workload at typical (mW)         251.4 (251.4)     251.4 (251.4)     266.0 (265.9)     251.2 (251.2)
+Static drop, VDD and VSS                2.65%, 1.99%      1.55%, 2.14%      2.96%, 2.14%      1.96%, 1.46%
+Utilization, placed                     57.98% (57.94%)   64.00% (64.00%)   59.1% routed      65.96% (65.91%)
+Wire length (m)                         1.222 (1.213)     1.217 (1.210)     1.065 (1.059)     1.155 (1.147)
+Cells added, resized                    292, 0            292, 500          290, 0            293, 0
+======================================  ================  ================  ================  ================
+
+Open items
+----------
+
+``signoff/pending`` is empty. The following are open or weaknesses of release 1.6.
+
+* ``make signoff SIGNOFF_FLAGS=--release`` has not been run for release 1.6, so the four layouts are signed off with
+  ``--record`` only, and the release bars and the rebuild from a clean clone are still to be shown.
+* The bench does not show the link behind the record before it acting, nor tell from the ports that a miss met a slot
+  in the cycle of its outcome (r43). The first is unreachable by a request of the new epoch, as r43 argues, and the
+  logic of both is in the RTL and the proved netlists.
+* Revision B pays for the patch by downsizing 500 cells, and its stale-slot trees stand by the match registers, so
+  that the band between them, which the cut made dense, routes clean (r44).
+* The routed hold repair of the grade and of C was not run again, and the patch pads its own ends.
+* Release 1.5's weaknesses stand, among them C's crowded response pins and its 5.0 ps guard band, the grade's drop of
+  2.96% on ``VDD``, and revision A's setup margin at 851 ps.
+
+Rebuilding releases 1.0 to 1.6
+------------------------------
+
+At the commit of release 1.6, each release is built by the make targets of the following table.
+
+=======  ===============================================  ==========================================================
+Release  Targets                                          Build folders
+=======  ===============================================  ==========================================================
+1.0      ``make gds revision_b``                          ``build/iommu/``, ``build/iommu_b/``
+1.1      ``make eco1_a eco1_b``                           ``build/iommu_eco1/``, ``build/iommu_b_eco1/``
+1.2      ``make eco2_a eco2_b``                           ``build/iommu_eco2/``, ``build/iommu_b_eco2/``
+1.3      ``make eco3_a eco3_b``                           ``build/iommu_eco3/``, ``build/iommu_b_eco3/``
+1.4      ``make fast_gds``                                ``build/iommu_fast/``
+1.5      ``make c_gds``                                   ``build/iommu_c/``
+1.6      ``make eco4_a eco4_b eco4_fast eco4_c``          ``build/iommu_eco4/``, ``build/iommu_b_eco4/``,
+                                                          ``build/iommu_fast_eco4/``, ``build/iommu_c_eco4/``
+=======  ===============================================  ==========================================================
+
+Every layout of release 1.6 starts from the release before it, so the scripts and patches of ECO 1 to ECO 3 and the
+flows of the grade and of C stay in the build. ``make signoff`` signs off release 1.6, and
+``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2 1.3 1.4 1.5 1.6"`` also the earlier ones. ``make release_defs``
+compares every rebuilt final DEF with ``runs/release_defs.sha256``.
+
 Release 1.5
 ===========
 

@@ -31,6 +31,10 @@ merged onto the held walk; from one cycle later it opened a new walk. The window
 covered, but the bench cannot tell from the ports whether a miss met the slot in the very cycle of its outcome, and
 no back-to-back pair could follow a stale slot that the record before it had made (see Not reached).
 
+With the walker count set to 3 and to 10 in a scratch copy of the top (the bench reads it from ``ID``), release
+1.3's RTL, given version 0x04 so that only the new check can fail, fails the three ``invalidate`` runs alone, and the
+patched RTL passes all twelve at both counts.
+
 RTL
 ===
 

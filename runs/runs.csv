@@ -41,3 +41,6 @@ r39_c_first_run,2026-12-26,b728802,signoff,1.7,0.0,4.5,0,2,14116.5,65.75,revisio
 r40_c_spares_grid,2026-12-26,b728802,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,revision C with 96 spare groups (reset distribution out of the credit keep-out and kept channel rows freed; a credit-counter region dropped: -88 ps at global routing) and M6 pairs moved off core straps (0 router violations); whole sign-off 28 passed all but record; 20 gcell edges over adjusted capacity; drop 1.96% VDD 1.46% VSS (3.01%/2.25% without revision B's grid additions)
 r41_c_signoff,2026-12-26,9e88f52,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,SIGNOFF PASS iommu-c with --record (28 passed); own checks and cases pass (SLVT 14.62% early drop 1.90/2.60% equivalence clock slew 43.9 ps spares 96 groups pins on their edges); views pass with a 5.0 ps guard band (1.5 ps read output hold +3.2 ps optimistic); power 251.2 mW wire 1.147 m
 r42_release,2026-12-26,0e749f9,signoff,15.8,0.0,8.3,0,0,14990.5,65.91,make signoff SIGNOFF_FLAGS=--release as one command from a clean clone in 5115 s: releases 1.0 to 1.5 rebuilt with all nine earlier DEFs byte-identical and revision C's DEF equal to r41's; SIGNOFF PASS iommu-c at the release bars (28 passed; record 21/21; lock N/A outside the checkout); own checks classes and views passed; CI passed in a clean clone in 1998 s
+r43_eco4_design,2026-12-27,7867aad,rtl,,,,,,,,ECO 4 RTL and bench: the new bench check fails release 1.3's RTL in the three invalidate runs (57 errors each) and passes the patched RTL in all twelve; four planted faults caught; the message model finds the fault without the move (5974899 states) and passes with it
+r44_eco4_layouts,2026-12-27,5d241e6,finish,-32.5,-91.5,5.6,,0,15070.8,57.98,ECO 4 on A B the grade and C: 289 patch cells with six flops and 96 taps; B downsizes 500 cells (29.16 um2) and places its stale-slot trees by the match registers after 145 and 91 router violations; 0 router violations in all four; layout tool A -32.5 B -20.9 grade -25.0 C -6.1 ps
+r45_eco4_signoff,2026-12-27,5d241e6,signoff,3.8,0.0,6.8,,0,15070.8,57.98,SIGNOFF PASS with --record for iommu-a-eco4 (30) iommu-b-eco4 (30) iommu-a-fast-eco4 (29) and iommu-c-eco4 (29); no cell moved or removed; B 500 resized; own checks views and mutant proofs pass; setup A +3.8 B +12.0 grade +14.0 C +14.6 ps; patch paths +29.9 ps at worst (C)

@@ -75,6 +75,25 @@ iommu-a-eco3,setup_slack_ns,0.003814
 iommu-a-eco3,synth_cells,80669
 iommu-a-eco3,timed_endpoints,81837
 iommu-a-eco3,wire_length_um,1.2133e+06
+iommu-a-eco4,bench_cycles,14127
+iommu-a-eco4,bench_hit_latency_cycles,6
+iommu-a-eco4,bench_hit_translations_per_kcycle,2000
+iommu-a-eco4,bench_random_hit_translations_per_kcycle,1747
+iommu-a-eco4,bench_rehash_turnaround_cycles,4
+iommu-a-eco4,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-eco4,cell_area_um2,15070.8
+iommu-a-eco4,core_area_um2,72658.6
+iommu-a-eco4,die_area_um2,73920
+iommu-a-eco4,excepted_endpoints,1408
+iommu-a-eco4,exceptions,7
+iommu-a-eco4,hold_slack_ns,0.006757
+iommu-a-eco4,max_delays_ns,0.851
+iommu-a-eco4,period_ns,0.851
+iommu-a-eco4,power_mw,251.398
+iommu-a-eco4,setup_slack_ns,0.003794
+iommu-a-eco4,synth_cells,80856
+iommu-a-eco4,timed_endpoints,81861
+iommu-a-eco4,wire_length_um,1.22151e+06
 iommu-a-fast,bench_cycles,14127
 iommu-a-fast,bench_hit_latency_cycles,6
 iommu-a-fast,bench_hit_translations_per_kcycle,2000
@@ -94,6 +113,25 @@ iommu-a-fast,setup_slack_ns,0.014536
 iommu-a-fast,synth_cells,81704
 iommu-a-fast,timed_endpoints,81847
 iommu-a-fast,wire_length_um,1.05945e+06
+iommu-a-fast-eco4,bench_cycles,14127
+iommu-a-fast-eco4,bench_hit_latency_cycles,6
+iommu-a-fast-eco4,bench_hit_translations_per_kcycle,2000
+iommu-a-fast-eco4,bench_random_hit_translations_per_kcycle,1747
+iommu-a-fast-eco4,bench_rehash_turnaround_cycles,4
+iommu-a-fast-eco4,bench_walks_per_walker_per_round_trip_milli,836
+iommu-a-fast-eco4,cell_area_um2,14943.3
+iommu-a-fast-eco4,core_area_um2,72658.6
+iommu-a-fast-eco4,die_area_um2,73920
+iommu-a-fast-eco4,excepted_endpoints,1170
+iommu-a-fast-eco4,exceptions,7
+iommu-a-fast-eco4,hold_slack_ns,0.008168
+iommu-a-fast-eco4,max_delays_ns,0.8
+iommu-a-fast-eco4,period_ns,0.8
+iommu-a-fast-eco4,power_mw,265.96
+iommu-a-fast-eco4,setup_slack_ns,0.013955
+iommu-a-fast-eco4,synth_cells,80856
+iommu-a-fast-eco4,timed_endpoints,81871
+iommu-a-fast-eco4,wire_length_um,1.06497e+06
 iommu-b,bench_cycles,13548
 iommu-b,bench_hit_latency_cycles,6
 iommu-b,bench_hit_translations_per_kcycle,2000
@@ -170,6 +208,25 @@ iommu-b-eco3,setup_slack_ns,0.012024
 iommu-b-eco3,synth_cells,80669
 iommu-b-eco3,timed_endpoints,81837
 iommu-b-eco3,wire_length_um,1.20999e+06
+iommu-b-eco4,bench_cycles,14127
+iommu-b-eco4,bench_hit_latency_cycles,6
+iommu-b-eco4,bench_hit_translations_per_kcycle,2000
+iommu-b-eco4,bench_random_hit_translations_per_kcycle,1747
+iommu-b-eco4,bench_rehash_turnaround_cycles,4
+iommu-b-eco4,bench_walks_per_walker_per_round_trip_milli,836
+iommu-b-eco4,cell_area_um2,14953.3
+iommu-b-eco4,core_area_um2,66218.4
+iommu-b-eco4,die_area_um2,67452
+iommu-b-eco4,excepted_endpoints,1408
+iommu-b-eco4,exceptions,7
+iommu-b-eco4,hold_slack_ns,0.006743
+iommu-b-eco4,max_delays_ns,0.851
+iommu-b-eco4,period_ns,0.851
+iommu-b-eco4,power_mw,251.392
+iommu-b-eco4,setup_slack_ns,0.011971
+iommu-b-eco4,synth_cells,80856
+iommu-b-eco4,timed_endpoints,81861
+iommu-b-eco4,wire_length_um,1.21711e+06
 iommu-c,bench_cycles,14127
 iommu-c,bench_hit_latency_cycles,6
 iommu-c,bench_hit_translations_per_kcycle,2000
@@ -189,3 +246,22 @@ iommu-c,setup_slack_ns,0.015792
 iommu-c,synth_cells,80669
 iommu-c,timed_endpoints,81866
 iommu-c,wire_length_um,1.14666e+06
+iommu-c-eco4,bench_cycles,14127
+iommu-c-eco4,bench_hit_latency_cycles,6
+iommu-c-eco4,bench_hit_translations_per_kcycle,2000
+iommu-c-eco4,bench_random_hit_translations_per_kcycle,1747
+iommu-c-eco4,bench_rehash_turnaround_cycles,4
+iommu-c-eco4,bench_walks_per_walker_per_round_trip_milli,836
+iommu-c-eco4,cell_area_um2,15020.3
+iommu-c-eco4,core_area_um2,58503.6
+iommu-c-eco4,die_area_um2,59568
+iommu-c-eco4,excepted_endpoints,1406
+iommu-c-eco4,exceptions,7
+iommu-c-eco4,hold_slack_ns,0.008316
+iommu-c-eco4,max_delays_ns,0.851
+iommu-c-eco4,period_ns,0.851
+iommu-c-eco4,power_mw,251.21
+iommu-c-eco4,setup_slack_ns,0.014632
+iommu-c-eco4,synth_cells,80856
+iommu-c-eco4,timed_endpoints,81890
+iommu-c-eco4,wire_length_um,1.15508e+06
