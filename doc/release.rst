@@ -84,6 +84,8 @@ Open items
 * Revision B pays for the patch by downsizing 500 cells, and its stale-slot trees stand by the match registers, so
   that the band between them, which the cut made dense, routes clean (r44).
 * The routed hold repair of the grade and of C was not run again, and the patch pads its own ends.
+* CI (``make test``) passed in a clean clone of commit 02fece9 in 42 minutes on the idle machine, over the
+  30-minute aim; ECO 4 on revision A lengthens its ECO chain.
 * Release 1.5's weaknesses stand, among them C's crowded response pins and its 5.0 ps guard band, the grade's drop of
   2.96% on ``VDD``, and revision A's setup margin at 851 ps.
 

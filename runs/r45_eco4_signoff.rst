@@ -110,6 +110,16 @@ Grade        -3.19 to -39.90      -0.80 to -39.92      -5.60 to -7.29
 C            -5.26 to -35.36      -0.12 to -37.09      -7.59 to -14.13
 ===========  ===================  ===================  ===================
 
+CI
+==
+
+``.ci/run`` (``make test``) passed in a clean clone of commit 02fece9 in 2,519 s (42 minutes), run alone on the
+machine. It ran the function checks of every configuration, ``iommu-a-eco4`` among them, beside the layout chain,
+and compared six rebuilt DEFs with the signed-off ones, ECO 4 on revision A's among them::
+
+   build/iommu_eco4/6_final.def: OK
+   the DEF comparison rejects a changed checksum
+
 Not run
 =======
 

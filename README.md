@@ -11,8 +11,8 @@ been taken, so no response that uses a replaced entry leaves after completion, a
 
 <img src="doc/images/layout_eco4.png" width="280" alt="Routed layout of revision A with ECO 4">
 
-The picture is revision A of release 1.6, drawn by `make picture_eco4_a`; the grade's and revision C's are
-`doc/images/layout_fast_eco4.png` and `doc/images/layout_c_eco4.png`.
+The picture is revision A of release 1.6, drawn by `make picture_eco4_a`; revision B's, the grade's and revision
+C's are `doc/images/layout_b_eco4.png`, `doc/images/layout_fast_eco4.png` and `doc/images/layout_c_eco4.png`.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ CI. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, 
 | Own checks (routed design, floorplan, scan shift, proof, spares, SLVT) and views of the four layouts | closed (r45) |
 | Sign-off `--record` of the four layouts | closed (r45) |
 | Sign-off `--release` and `make signoff` as one command from a clean clone, for release 1.6 | open: not run |
-| CI (`make test`) with the ECO 4 bench and ECO 4 on revision A | open: not run at this commit |
+| CI (`make test`) with the ECO 4 bench and ECO 4 on revision A | closed (02fece9, 42 min on an idle machine, over the 30-minute aim) |
 | Open items in `signoff/pending` | none |
 
 Known weaknesses, detailed in the release note:
@@ -90,7 +90,8 @@ equivalence proof and early sign-off checks. The rebuilt DEFs of revision A, rev
 revision A must equal the signed-off ones. CI leaves out the 1.25 GHz grade's layout, revision B with the ECOs, ECO 4
 on the grade and on C, C's fill and final database, the whole sign-off, the proof of ECO 3's cell list, the paths,
 the hand-off views and the other own checks, which `make signoff` runs, and the mutant proofs and protocol models,
-which run by hand.
+which run by hand. In a clean clone of commit 02fece9, CI passed in 42 minutes (2,519 s) on the idle machine,
+against 33 minutes before ECO 4 joined it; the ECO chain of revision A, which ECO 4 lengthens, sets its end.
 
 | Target | What it does |
 |---|---|
