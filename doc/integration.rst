@@ -216,9 +216,10 @@ AXI4-Lite master and interrupt receiver   ``csr_``              ``ctl_rst_n``
 ========================================  ====================  ==================================================
 
 Requests, responses and reads in flight at a core reset are lost, so their partners must not keep them. After
-``rst_n`` rises the block sweeps its arrays, and every port stays closed for about 260 core cycles. A core reset
-alone leaves the control registers as they are. A control reset alone leaves translation running, and the control
-port accepts no transfer for two control cycles after ``ctl_rst_n`` rises. Commands already written are carried out.
+``rst_n`` rises the block sweeps its arrays, and every port stays closed until the sweep ends. A core reset alone
+leaves the control registers as they are. A control reset alone leaves translation running. The interface
+specification, section 7, gives the edge at which the sweep ends, the control port's first transfer after a control
+reset and what becomes of a command in flight at either reset.
 
 Power
 =====

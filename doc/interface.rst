@@ -416,8 +416,8 @@ while an invalidation is in progress may see either the old or the new translati
 
 A context write is written as ``CTX_SID``, ``CTX_DOMAIN`` and ``CTX_BASE_*`` and then ``CTX_CMD``. It writes both
 copies of the context in one cycle. A request accepted before ``STATUS[2]`` falls may see either context. A context
-write does not remove TLB entries: to move a stream to another domain or table, write the context and then invalidate
-the old domain.
+write does not remove TLB entries: to move a stream to another domain or table, write the context, wait until
+``STATUS[2]`` reads 0, and then invalidate the old domain.
 
 The outcome wherever requests can meet on one address or resource is given below.
 
@@ -434,7 +434,7 @@ Lookup and invalidation of its page          Old or new translation, delivered b
 Walk in progress and any invalidation        Walk answers its requests, does not fill
 Lookup and context write of its stream       Old or new context
 Two commands of one kind                     The second is refused with SLVERR while the first is busy
-Invalidation and context write               Independent; order of their completion is free
+Invalidation and context write               The context write waits while an invalidation sweeps the TLB; either may complete first
 Fault pop and a new fault record             The pop removes the record that was at the head when the command arrived
 Command and core reset                       The command is dropped; the core reset clears everything it would have changed
 ===========================================  ==================================================================
@@ -449,12 +449,13 @@ domain's own clock.
 ===============  ==================================  ==============================================================
 Reset            Minimum length                      Effect
 ===============  ==================================  ==============================================================
-``rst_n``        4 core cycles (3.4 ns)              Empties every queue, walker, pending entry and the fault log, ends any invalidation and context write, then clears every TLB entry, every context and the replacement state in a 256-cycle sweep
-``ctl_rst_n``    4 control cycles (8 core cycles)    Clears the control port, every control register and the interrupt; translation goes on
+``rst_n``        4 core cycles (3.4 ns)              Empties every queue, walker, pending entry and the fault log with its overflow count, ends any invalidation and context write, then clears every TLB entry, every context and the replacement state in a 256-cycle sweep
+``ctl_rst_n``    4 control cycles (8 core cycles)    Clears the control port, every RW register, ``IRQ_STATUS[2]`` and ``[3]`` and the interrupt. ``STATUS`` and the fault log with its overflow count keep following the core, so a command still running reads busy and a second one is refused. A completion while ``ctl_rst_n`` is low, or at the first two control edges after it rises, sets no ``IRQ_STATUS`` bit. Translation goes on.
 ===============  ==================================  ==============================================================
 
-While ``rst_n`` is low, and until the sweep ends (about 260 core cycles after ``rst_n`` rises), ``req_ready``,
-``rsp_valid``, ``mem_arvalid`` and ``mem_rready`` are low.
+While ``rst_n`` is low, and until the sweep ends (at the 259th rising edge of ``clk`` after ``rst_n`` rises, or the
+260th when the release falls too near an edge), ``req_ready``, ``rsp_valid``, ``mem_arvalid`` and ``mem_rready`` are
+low.
 These outputs fall as soon as ``rst_n`` falls, without waiting for a clock edge. ``csr_awready``, ``csr_wready``
 and ``csr_arready`` are low from the second control edge after ``rst_n`` falls until a control edge after the sweep
 ends, since the control port's outputs leave from control registers alone. A control transfer accepted in the window
@@ -464,9 +465,11 @@ core reset does not disturb the control registers, but clears ``STATUS[1]`` and 
 keep their values.
 
 ``ctl_rst_n`` acts at the first control edge at which it is low. From that edge, while it is low and for two control
-cycles after it rises, the control port accepts no transfer and ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` are
-low. A transfer that completes at that first edge is lost. A transfer on the control port that is in progress at a
-control reset is lost. Commands written before the reset are carried out. Translation, walks and invalidations go on.
+cycles after it rises, ``csr_bvalid``, ``csr_rvalid`` and ``csr_irq`` are low, and the control port accepts its first
+transfer at the fourth control edge after ``ctl_rst_n`` rises. A transfer that completes at that first edge is lost.
+A transfer on the control port that is in progress at a control reset is lost. Commands written before the reset are
+carried out. A command whose write response has not been taken when the control reset acts may or may not be carried
+out. Translation, walks and invalidations go on.
 
 Performance
 ===========
