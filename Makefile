@@ -101,14 +101,17 @@ function_eco4: eco4_sources
 	$(SIGNOFF) run $(CONFIG_ECO4) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_eco4
 
 # CI: the function checks run beside the layout chain, which builds revision
-# A, revision B, and ECO 1, ECO 2 and ECO 3 on revision A, two targets at a
-# time, and revision C through its routed hold repair. Revision A and ECO 2
+# A, revision B, and ECO 1 to ECO 4 on revision A, and revision C through its
+# routed hold repair, TEST_JOBS targets at a time. Make starts targets in the
+# order in which it meets them, so with two slots revision A's stages waited
+# behind checks and synthesis runs for 14 minutes. Revision A and ECO 2
 # and ECO 3 on it get the equivalence proof and their own checks, revision C
 # its routed check, proof and sign-off's early checks; revision B and ECO 1
 # are held to their signed-off DEFs. The 1.25 GHz grade's layout chain, which
 # took CI to 34 minutes beside C's, is left to make signoff, which rebuilds it
 # and checks its DEF; its function checks stay. The function checks call the command directly, so that no
 # two makes share a stamp.
+TEST_JOBS   ?= 4
 TEST_LAYOUT = flow-ci check_flow check_floorplan scan_shift early equivalence revision_b compare_pins eco1_a \
   eco1_clock_case eco2_a check_flow_eco2_a equivalence_eco2_a check_floorplan_eco2_a check_spares_eco2_a \
   check_spares_case eco3_a equivalence_eco3_a check_spares_eco3_a c_ci eco4_ci
@@ -125,7 +128,7 @@ test:
 	  && $(SIGNOFF) run $(CONFIG_C) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_c \
 	  && $(SIGNOFF) run $(CONFIG_ECO4) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/function_eco4; \
 	  echo $$? > build/test_function.status ) > build/test_function.log 2>&1 & \
-	$(MAKE) -j2 $(TEST_LAYOUT) || status=1; \
+	$(MAKE) -j$(TEST_JOBS) $(TEST_LAYOUT) || status=1; \
 	$(MAKE) release_defs RELEASE_DEFS_CHECKED="$(TEST_DEFS)" release_defs_case || status=1; \
 	wait; cat build/test_function.log; \
 	test "$$(cat build/test_function.status)" = 0 || status=1; \
