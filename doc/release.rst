@@ -34,13 +34,14 @@ following:
 * the own checks of each layout (``make eco4_checks_a`` and the like), its views (``make views_eco4``), the mutant
   proofs on the patched RTL (``make mutant_proofs_eco4``), and the protocol models with the narrowed data property;
 * ``make signoff`` for release 1.6, which now rebuilds releases 1.0 to 1.6 and signs off the four layouts two at a
-  time, and ``make test`` with the ECO 4 bench and ECO 4 on revision A.
+  time, and ``make test`` with the ECO 4 bench and ECO 4 on revision A, four layout targets at a time.
 
 Verdicts
 --------
 
-Each layout was signed off whole with ``--record`` in the working checkout, one run at a time, 8 threads (r45). The
-results are given in the following table.
+Each layout was signed off whole with ``--record`` in the working checkout, one run at a time, 8 threads (r45), and
+then at the release bars in the build of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit ef6bd6b
+(r46). The record runs' results are given in the following table.
 
 ===========  ==================================  ========================================================  ========
 Layout       Configuration                       Last line of ``signoff run --record``                     Time
@@ -55,8 +56,29 @@ C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 p
                                                  antenna, rebuilt, levels, faults, record
 ===========  ==================================  ========================================================  ========
 
-The main figures of the four layouts of release 1.6 are given in the following table (r45), with the figures of the
-layouts they were made from in parentheses.
+The release run rebuilt every final DEF of releases 1.0 to 1.6 byte for byte and passed the own checks and views of
+release 1.6. Its last lines are given in the following table. ``lock`` is not applicable there, since the clone
+stands outside the working checkout, and ``record`` compared each figure with the record run's and passed (21 of 21)
+in all four. The grade's and C's first runs ended in errors when the machine's disk filled, and were repeated by hand
+with the command's own arguments on the same build folder, so the command ended with exit 2 (r46).
+
+===========  ==================================  ========================================================  ========
+Layout       Configuration                       Last line of ``signoff run --release``                    Time
+===========  ==================================  ========================================================  ========
+A            ``signoff/iommu_eco4.toml``         SIGNOFF PASS iommu-a-eco4: 30 passed; not applicable:     86 min
+                                                 lock, antenna, rebuilt, levels
+B            ``signoff/iommu_b_eco4.toml``       SIGNOFF PASS iommu-b-eco4: 30 passed; not applicable:     81 min
+                                                 lock, antenna, rebuilt, levels
+Grade        ``signoff/iommu_fast_eco4.toml``    SIGNOFF PASS iommu-a-fast-eco4: 29 passed; not            80 min
+                                                 applicable: lock, antenna, rebuilt, levels, faults
+C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 passed; not applicable:     70 min
+                                                 lock, antenna, rebuilt, levels, faults
+===========  ==================================  ========================================================  ========
+
+CI passed in a clean clone of commit d6be976 in 22 minutes, run alone on the machine after the release run (r46).
+
+The main figures of the four layouts of release 1.6 are given in the following table (r45, equalled by r46), with
+the figures of the layouts they were made from in parentheses.
 
 ======================================  ================  ================  ================  ================
 Figure                                  A                 B                 1.25 GHz grade    C
@@ -76,16 +98,14 @@ Open items
 
 ``signoff/pending`` is empty. The following are open or weaknesses of release 1.6.
 
-* ``make signoff SIGNOFF_FLAGS=--release`` has not been run for release 1.6, so the four layouts are signed off with
-  ``--record`` only, and the release bars and the rebuild from a clean clone are still to be shown.
+* No run of ``make signoff SIGNOFF_FLAGS=--release`` for release 1.6 has ended with exit 0 as one command. In r46
+  the grade's and C's runs were repeated by hand after the disk filled; the run needs about 53 GB of free disk.
 * The bench does not show the link behind the record before it acting, nor tell from the ports that a miss met a slot
   in the cycle of its outcome (r43). The first is unreachable by a request of the new epoch, as r43 argues, and the
   logic of both is in the RTL and the proved netlists.
 * Revision B pays for the patch by downsizing 500 cells, and its stale-slot trees stand by the match registers, so
   that the band between them, which the cut made dense, routes clean (r44).
 * The routed hold repair of the grade and of C was not run again, and the patch pads its own ends.
-* CI (``make test``) passed in a clean clone of commit 02fece9 in 42 minutes on the idle machine, over the
-  30-minute aim; ECO 4 on revision A lengthens its ECO chain.
 * Release 1.5's weaknesses stand, among them C's crowded response pins and its 5.0 ps guard band, the grade's drop of
   2.96% on ``VDD``, and revision A's setup margin at 851 ps.
 

@@ -17,7 +17,8 @@ C's are `doc/images/layout_b_eco4.png`, `doc/images/layout_fast_eco4.png` and `d
 ## Targets and results
 
 The table gives the four layouts of release 1.6 (sign-off r45 and own checks, layouts of commit 5d241e6's
-scripts), with the figures of the layouts they were made from (releases 1.3, 1.4 and 1.5) where ECO 4 changed them.
+scripts, equalled at the release bars by r46), with the figures of the layouts they were made from (releases 1.3,
+1.4 and 1.5) where ECO 4 changed them.
 Figures on SRAM paths, power and drop are estimates (typical-only SRAM views, assumed macro powers). Earlier releases
 are in the release note.
 
@@ -42,11 +43,13 @@ are in the release note.
 
 Release 1.6 is signed off with `--record`: `SIGNOFF PASS` for revision A (`iommu-a-eco4`, 30 passed), revision B
 (`iommu-b-eco4`, 30 passed), the 1.25 GHz grade (`iommu-a-fast-eco4`, 29 passed) and revision C (`iommu-c-eco4`,
-29 passed), each with no cell moved or removed against the layout it was made from (r45). The layouts are built by
+29 passed), each with no cell moved or removed against the layout it was made from (r45). At the release bars, in
+the build of `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit ef6bd6b, all four gave `SIGNOFF PASS`
+with the figures of r45, and every final DEF of releases 1.0 to 1.6 was rebuilt byte for byte (r46). Two of those
+four runs were repeated by hand after the disk filled, so the command ended with exit 2. The layouts are built by
 commit 5d241e6's scripts; later commits change only documents, run records, make targets of checks and views, and
-CI. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, has not been run for 1.6. Releases
-1.0 to 1.5 remain signed off (r24, r27, r29, r33, r38, r42) and rebuild byte for byte. Nothing is open in
-`signoff/pending`; the items below and the weaknesses stay open.
+CI. Releases 1.0 to 1.5 remain signed off (r24, r27, r29, r33, r38, r42). Nothing is open in `signoff/pending`; the
+items below and the weaknesses stay open.
 
 | Item | State |
 |---|---|
@@ -54,8 +57,9 @@ CI. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, 
 | ECO 4 layouts on A, B, the grade and C | closed (r44) |
 | Own checks (routed design, floorplan, scan shift, proof, spares, SLVT) and views of the four layouts | closed (r45) |
 | Sign-off `--record` of the four layouts | closed (r45) |
-| Sign-off `--release` and `make signoff` as one command from a clean clone, for release 1.6 | open: not run |
-| CI (`make test`) with the ECO 4 bench and ECO 4 on revision A | closed (02fece9, 42 min on an idle machine, over the 30-minute aim) |
+| Sign-off `--release` of the four layouts, rebuilt from a clean clone | closed (r46) |
+| `make signoff SIGNOFF_FLAGS=--release` ending with exit 0 as one command, for release 1.6 | open: the grade's and C's runs failed on a full disk and were repeated by hand (r46) |
+| CI (`make test`) with the ECO 4 bench and ECO 4 on revision A | closed (d6be976, 22 min on an idle machine, r46) |
 | Open items in `signoff/pending` | none |
 
 Known weaknesses, detailed in the release note:
@@ -81,7 +85,7 @@ CI runs `.ci/run`, which installs what it needs and calls the test command:
     make test
 
 It runs the sign-off command's function checks (with the lock, design and bench checks of the patched designs, the
-1.25 GHz grade, revision C and release 1.6's bench) beside the layout chain, two targets at a time: revision A's
+1.25 GHz grade, revision C and release 1.6's bench) beside the layout chain, four targets at a time: revision A's
 flow to detailed routing with its routed, floorplan, scan shift, early and equivalence checks, revision B with the
 pin comparison, ECO 1 on revision A with its clock case, ECO 2 on revision A with its routed, floorplan and spare
 checks, ECO 3 on revision A with its equivalence proof and spare check, ECO 4 on revision A with its proof and
@@ -90,8 +94,8 @@ equivalence proof and early sign-off checks. The rebuilt DEFs of revision A, rev
 revision A must equal the signed-off ones. CI leaves out the 1.25 GHz grade's layout, revision B with the ECOs, ECO 4
 on the grade and on C, C's fill and final database, the whole sign-off, the proof of ECO 3's cell list, the paths,
 the hand-off views and the other own checks, which `make signoff` runs, and the mutant proofs and protocol models,
-which run by hand. In a clean clone of commit 02fece9, CI passed in 42 minutes (2,519 s) on the idle machine,
-against 33 minutes before ECO 4 joined it; the ECO chain of revision A, which ECO 4 lengthens, sets its end.
+which run by hand. In a clean clone of commit d6be976, CI passed in 22 minutes (1,316 s) on the idle machine
+(r46); the ECO chain of revision A sets its end.
 
 | Target | What it does |
 |---|---|
@@ -106,7 +110,7 @@ against 33 minutes before ECO 4 joined it; the ECO chain of revision A, which EC
 | `make mutant_proofs`, `mutant_proofs_eco1`, `mutant_proofs_eco4`, `model` | the surviving mutants' proofs and the protocol models |
 
 `make help` lists the other targets. Stages rerun when the content of their inputs changes; the build folder is
-never committed.
+never committed. The release run of `make signoff` left 53 GB in its clone (r46), so it needs that much free disk.
 
 ## Tools
 
