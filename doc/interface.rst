@@ -450,7 +450,7 @@ domain's own clock.
 Reset            Minimum length                      Effect
 ===============  ==================================  ==============================================================
 ``rst_n``        4 core cycles (3.4 ns)              Empties every queue, walker, pending entry and the fault log with its overflow count, ends any invalidation and context write, then clears every TLB entry, every context and the replacement state in a 256-cycle sweep
-``ctl_rst_n``    4 control cycles (8 core cycles)    Clears the control port, every RW register, ``IRQ_STATUS[2]`` and ``[3]`` and the interrupt. ``STATUS`` and the fault log with its overflow count keep following the core, so a command still running reads busy and a second one is refused. A completion while ``ctl_rst_n`` is low, or at the first two control edges after it rises, sets no ``IRQ_STATUS`` bit. Translation goes on.
+``ctl_rst_n``    4 control cycles (8 core cycles)    Clears the control port, every RW register, ``IRQ_STATUS[2]`` and ``[3]`` and the interrupt. ``STATUS`` and the fault log with its overflow count keep following the core, so a command still running reads busy and a second one is refused. A completion while ``ctl_rst_n`` is low, or at the first control edge after it rises, sets no ``IRQ_STATUS`` bit. Translation goes on.
 ===============  ==================================  ==============================================================
 
 While ``rst_n`` is low, and until the sweep ends (at the 259th rising edge of ``clk`` after ``rst_n`` rises, or the

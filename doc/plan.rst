@@ -412,9 +412,10 @@ port accepts no transfer.
 A core reset alone clears the translation state as above and leaves the control registers as they are. The control
 port accepts no transfer until the sweep ends. A command strobe that arrives during the reset or sweep is ignored,
 and the busy bits of the status register fall. A control reset alone clears the control port, its registers and
-the interrupt, while translation, walks and a running invalidation go on. An invalidation that completes during a
-control reset does not set ``IRQ_STATUS[2]``, because its done event is held for one control edge only. The busy bits
-of the status register still follow the core's own busy state.
+the interrupt, while translation, walks and a running invalidation go on. A completion's done event is held for one
+control edge only and sets its ``IRQ_STATUS`` bit at the next, so a completion while ``ctl_rst_n`` is low, or at the
+first control edge after it rises, sets no bit: the registers are still held in reset at the edge that would take it.
+The busy bits of the status register still follow the core's own busy state.
 
 Floorplan
 =========
