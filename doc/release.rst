@@ -40,8 +40,8 @@ Verdicts
 --------
 
 Each layout was signed off whole with ``--record`` in the working checkout, one run at a time, 8 threads (r45), and
-then at the release bars in the build of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit ef6bd6b
-(r46). The record runs' results are given in the following table.
+then at the release bars in the build of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit abbd2d7,
+which ended with exit 0 as one command (r47). The record runs' results are given in the following table.
 
 ===========  ==================================  ========================================================  ========
 Layout       Configuration                       Last line of ``signoff run --record``                     Time
@@ -57,27 +57,28 @@ C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 p
 ===========  ==================================  ========================================================  ========
 
 The release run rebuilt every final DEF of releases 1.0 to 1.6 byte for byte and passed the own checks and views of
-release 1.6. Its last lines are given in the following table. ``lock`` is not applicable there, since the clone
-stands outside the working checkout, and ``record`` compared each figure with the record run's and passed (21 of 21)
-in all four. The grade's and C's first runs ended in errors when the machine's disk filled, and were repeated by hand
-with the command's own arguments on the same build folder, so the command ended with exit 2 (r46).
+release 1.6 in 14,320 s (3 h 59 min). Its last lines are given in the following table. ``lock`` is not applicable
+there, since the clone stands outside the working checkout, and ``record`` compared each figure with the record
+run's and passed (21 of 21) in all four (r47). An earlier release run, of commit ef6bd6b, passed the same four with
+the same figures, but two of its sign-offs were repeated by hand after the disk filled, so it ended with exit 2
+(r46).
 
 ===========  ==================================  ========================================================  ========
 Layout       Configuration                       Last line of ``signoff run --release``                    Time
 ===========  ==================================  ========================================================  ========
-A            ``signoff/iommu_eco4.toml``         SIGNOFF PASS iommu-a-eco4: 30 passed; not applicable:     86 min
+A            ``signoff/iommu_eco4.toml``         SIGNOFF PASS iommu-a-eco4: 30 passed; not applicable:     76 min
                                                  lock, antenna, rebuilt, levels
-B            ``signoff/iommu_b_eco4.toml``       SIGNOFF PASS iommu-b-eco4: 30 passed; not applicable:     81 min
+B            ``signoff/iommu_b_eco4.toml``       SIGNOFF PASS iommu-b-eco4: 30 passed; not applicable:     73 min
                                                  lock, antenna, rebuilt, levels
-Grade        ``signoff/iommu_fast_eco4.toml``    SIGNOFF PASS iommu-a-fast-eco4: 29 passed; not            80 min
+Grade        ``signoff/iommu_fast_eco4.toml``    SIGNOFF PASS iommu-a-fast-eco4: 29 passed; not            61 min
                                                  applicable: lock, antenna, rebuilt, levels, faults
-C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 passed; not applicable:     70 min
+C            ``signoff/iommu_c_eco4.toml``       SIGNOFF PASS iommu-c-eco4: 29 passed; not applicable:     54 min
                                                  lock, antenna, rebuilt, levels, faults
 ===========  ==================================  ========================================================  ========
 
 CI passed in a clean clone of commit d6be976 in 22 minutes, run alone on the machine after the release run (r46).
 
-The main figures of the four layouts of release 1.6 are given in the following table (r45, equalled by r46), with
+The main figures of the four layouts of release 1.6 are given in the following table (r45, equalled by r46 and r47), with
 the figures of the layouts they were made from in parentheses.
 
 ======================================  ================  ================  ================  ================
@@ -98,8 +99,6 @@ Open items
 
 ``signoff/pending`` is empty. The following are open or weaknesses of release 1.6.
 
-* No run of ``make signoff SIGNOFF_FLAGS=--release`` for release 1.6 has ended with exit 0 as one command. In r46
-  the grade's and C's runs were repeated by hand after the disk filled; the run needs about 53 GB of free disk.
 * The bench does not show the link behind the record before it acting, nor tell from the ports that a miss met a slot
   in the cycle of its outcome (r43). The first is unreachable by a request of the new epoch, as r43 argues, and the
   logic of both is in the RTL and the proved netlists.

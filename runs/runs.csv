@@ -45,3 +45,4 @@ r43_eco4_design,2026-12-27,7867aad,rtl,,,,,,,,ECO 4 RTL and bench: the new bench
 r44_eco4_layouts,2026-12-27,5d241e6,finish,-32.5,-91.5,5.6,,0,15070.8,57.98,ECO 4 on A B the grade and C: 289 patch cells with six flops and 96 taps; B downsizes 500 cells (29.16 um2) and places its stale-slot trees by the match registers after 145 and 91 router violations; 0 router violations in all four; layout tool A -32.5 B -20.9 grade -25.0 C -6.1 ps
 r45_eco4_signoff,2026-12-27,5d241e6,signoff,3.8,0.0,6.8,,0,15070.8,57.98,SIGNOFF PASS with --record for iommu-a-eco4 (30) iommu-b-eco4 (30) iommu-a-fast-eco4 (29) and iommu-c-eco4 (29); no cell moved or removed; B 500 resized; own checks views and mutant proofs pass; setup A +3.8 B +12.0 grade +14.0 C +14.6 ps; patch paths +29.9 ps at worst (C)
 r46_release,2026-12-27,ef6bd6b,signoff,3.8,0.0,6.8,,0,15070.8,57.98,make signoff SIGNOFF_FLAGS=--release in a clean clone: all 14 DEFs of releases 1.0 to 1.6 byte-identical; SIGNOFF PASS at the release bars for iommu-a-eco4 (30) iommu-b-eco4 (30) iommu-a-fast-eco4 (29) iommu-c-eco4 (29) with r45's figures and record 21/21; the grade's and C's first runs failed on a full disk and were repeated by hand so the command exited 2; own checks and views passed; CI of d6be976 with four job slots passed in 1316 s
+r47_release,2026-12-27,abbd2d7,signoff,3.8,0.0,6.8,,0,15070.8,57.98,make signoff SIGNOFF_FLAGS=--release as one command in a clean clone ended with exit 0 in 14320 s: all 14 DEFs of releases 1.0 to 1.6 byte-identical; SIGNOFF PASS at the release bars for iommu-a-eco4 (30) iommu-b-eco4 (30) iommu-a-fast-eco4 (29) iommu-c-eco4 (29) with record 21/21 and the figures of r45 and r46; own checks mutant proofs and views passed

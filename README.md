@@ -17,7 +17,7 @@ C's are `doc/images/layout_b_eco4.png`, `doc/images/layout_fast_eco4.png` and `d
 ## Targets and results
 
 The table gives the four layouts of release 1.6 (sign-off r45 and own checks, layouts of commit 5d241e6's
-scripts, equalled at the release bars by r46), with the figures of the layouts they were made from (releases 1.3,
+scripts, equalled at the release bars by r46 and r47), with the figures of the layouts they were made from (releases 1.3,
 1.4 and 1.5) where ECO 4 changed them.
 Figures on SRAM paths, power and drop are estimates (typical-only SRAM views, assumed macro powers). Earlier releases
 are in the release note.
@@ -44,11 +44,10 @@ are in the release note.
 Release 1.6 is signed off with `--record`: `SIGNOFF PASS` for revision A (`iommu-a-eco4`, 30 passed), revision B
 (`iommu-b-eco4`, 30 passed), the 1.25 GHz grade (`iommu-a-fast-eco4`, 29 passed) and revision C (`iommu-c-eco4`,
 29 passed), each with no cell moved or removed against the layout it was made from (r45). At the release bars, in
-the build of `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit ef6bd6b, all four gave `SIGNOFF PASS`
-with the figures of r45, and every final DEF of releases 1.0 to 1.6 was rebuilt byte for byte (r46). Two of those
-four runs were repeated by hand after the disk filled, so the command ended with exit 2. The layouts are built by
-commit 5d241e6's scripts; later commits change only documents, run records, make targets of checks and views, and
-CI. Releases 1.0 to 1.5 remain signed off (r24, r27, r29, r33, r38, r42). Nothing is open in `signoff/pending`; the
+the build of `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit abbd2d7, all four gave `SIGNOFF PASS`
+with the figures of r45, every final DEF of releases 1.0 to 1.6 was rebuilt byte for byte, and the command ended
+with exit 0 as one run in 3 h 59 min (r47). The layouts are built by commit 5d241e6's scripts; later commits change
+only documents, run records, make targets of checks and views, and CI. Releases 1.0 to 1.5 remain signed off (r24, r27, r29, r33, r38, r42). Nothing is open in `signoff/pending`; the
 items below and the weaknesses stay open.
 
 | Item | State |
@@ -58,7 +57,7 @@ items below and the weaknesses stay open.
 | Own checks (routed design, floorplan, scan shift, proof, spares, SLVT) and views of the four layouts | closed (r45) |
 | Sign-off `--record` of the four layouts | closed (r45) |
 | Sign-off `--release` of the four layouts, rebuilt from a clean clone | closed (r46) |
-| `make signoff SIGNOFF_FLAGS=--release` ending with exit 0 as one command, for release 1.6 | open: the grade's and C's runs failed on a full disk and were repeated by hand (r46) |
+| `make signoff SIGNOFF_FLAGS=--release` ending with exit 0 as one command, for release 1.6 | closed (abbd2d7, 14,320 s, r47) |
 | CI (`make test`) with the ECO 4 bench and ECO 4 on revision A | closed (d6be976, 22 min on an idle machine, r46) |
 | Open items in `signoff/pending` | none |
 
@@ -110,7 +109,7 @@ which run by hand. In a clean clone of commit d6be976, CI passed in 22 minutes (
 | `make mutant_proofs`, `mutant_proofs_eco1`, `mutant_proofs_eco4`, `model` | the surviving mutants' proofs and the protocol models |
 
 `make help` lists the other targets. Stages rerun when the content of their inputs changes; the build folder is
-never committed. The release run of `make signoff` left 53 GB in its clone (r46), so it needs that much free disk.
+never committed. The release run of `make signoff` left 53 GB in its clone (r46, r47), so it needs that much free disk.
 
 ## Tools
 
